@@ -5,15 +5,21 @@
 # Each gate's registers (the ungated ones behind clk_free_buf) form a group,
 # and each SRAM clock pin one of its own. Groups earlier than the latest
 # group's mean at SS get BUFx2 delay cells in front of their gate, a few at
-# a time, until every mean lies within about 10 ps of the target. SRAM
-# clocks aim 10 ps early, because a macro clocked after the registers that
-# feed it eats into its 50 ps hold. The clock tree stage balances on
+# a time, until every mean lies within about 10 ps of the target. An SRAM
+# clock aims 10 ps ahead of the target, and no later than 5 ps after the
+# earliest register that launches into its port, because a macro clocked
+# after the registers that feed it eats into its 50 ps hold (the
+# specification's budget is 20 ps). Run 12 aimed at the target alone, and
+# one write clock, whose 195 launching registers sat 15 ps early, came out
+# 20.6 ps late at SS. SRAM delay cells are rounded down, never up, so that
+# they don't overshoot. The clock tree stage balances on
 # placement estimates and global routing again on its routes, because the
 # routed clock nets moved the groups by 0 to 37 ps (run 9).
 
 namespace eval clock_balance {
   variable tolerance 8.0
   variable sram_lead 10.0
+  variable sram_after_launch 5.0
   variable latency   {}
 }
 
@@ -51,11 +57,13 @@ proc clock_balance::measure {parasitics group_pins} {
 proc balance_clock_groups {parasitics stage sram_pins} {
   variable ::clock_balance::tolerance
   variable ::clock_balance::sram_lead
+  variable ::clock_balance::sram_after_launch
   set block  [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
 
   set_propagated_clock [all_clocks]
-  set group_pins {}
+  set group_pins  {}
+  set clock_pin_of {}
   foreach pin [all_registers -clock_pins] {
     if {[get_name [get_property $pin clocks]] ne "core_clk"
         || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -66,11 +74,36 @@ proc balance_clock_groups {parasitics stage sram_pins} {
       error "[get_full_name $pin] has no gate or clk_free_buf above it"
     }
     dict lappend group_pins $head $pin
+    dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
   }
+  # Each SRAM clock's launching registers: those in the fan-in of the data
+  # pins that the clock samples
   set sram_heads {}
+  set data_pins {rclk {raddr_in* ren_in} wclk {waddr_in* wen_in wdata_in*}}
   foreach pin $sram_pins {
-    dict lappend group_pins [clock_balance::group_head $pin] $pin
-    dict set sram_heads [clock_balance::group_head $pin] 1
+    set head [clock_balance::group_head $pin]
+    if {$head eq ""} {
+      error "[get_full_name $pin] has no gate above it"
+    }
+    dict lappend group_pins $head $pin
+    set macro [get_full_name [get_cells -of_objects $pin]]
+    set targets {}
+    foreach pattern [dict get $data_pins [get_property $pin lib_pin_name]] {
+      lappend targets {*}[get_pins $macro/$pattern]
+    }
+    set launchers {}
+    foreach start [get_fanin -to $targets -startpoints_only -flat] {
+      if {[get_property $start is_port]} continue
+      set name [get_full_name [get_cells -of_objects $start]]
+      if {[dict exists $clock_pin_of $name]} {
+        lappend launchers [dict get $clock_pin_of $name]
+      }
+    }
+    set launchers [lsort -unique $launchers]
+    if {![llength $launchers]} {
+      error "[get_full_name $pin]: no register launches into its port"
+    }
+    dict set sram_heads $head $launchers
   }
 
   set step        25.0
@@ -100,17 +133,28 @@ proc balance_clock_groups {parasitics stage sram_pins} {
     set added_cells {}
 
     set inserts {}
+    set sram_late -1e9
     dict for {head value} $latency {
-      set goal [expr {[dict exists $sram_heads $head] ? $target - $sram_lead : $target}]
-      set deficit [expr {$goal - $value}]
-      set count [expr {int($deficit / $step + 0.5)}]
+      if {[dict exists $sram_heads $head]} {
+        set earliest 1e9
+        foreach pin [dict get $sram_heads $head] {
+          set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+        }
+        set sram_late [expr {max($sram_late, $value - $earliest)}]
+        set goal    [expr {min($target - $sram_lead, $earliest + $sram_after_launch)}]
+        set deficit [expr {$goal - $value}]
+        set count   [expr {int($deficit / $step)}]
+      } else {
+        set deficit [expr {$target - $value}]
+        set count   [expr {int($deficit / $step + 0.5)}]
+      }
       if {$deficit > $tolerance && $count > 0} {
         dict set inserts $head $count
       }
     }
     set values [dict values $latency]
-    lappend lines [format "round %2d  target %6.1f  groups %6.1f to %6.1f  delay cells added %3d" \
-                     $round $target [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    lappend lines [format "round %2d  target %6.1f  groups %6.1f to %6.1f  SRAM lateness %5.1f  delay cells added %3d" \
+                     $round $target [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $sram_late \
                      [tcl::mathop::+ 0 {*}[dict values $inserts]]]
     puts "$stage: [lindex $lines end]"
     if {[dict size $inserts] == 0} {

@@ -159,7 +159,7 @@ set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 # ----------------------------------------------------------------------------
 # Hold by delay buffers at the load pins
 # ----------------------------------------------------------------------------
-# Buffers go in front of each failing load pin only, at that pin's cell,
+# Buffers go in front of each load pin under the margin only, at its cell,
 # until its hold slack reaches ECO_HOLD_MARGIN, four at most, and stop
 # early where setup at the pin would fail. Everything else stays locked in
 # legalization, and only the nets of the buffers are routed again.
@@ -181,10 +181,13 @@ proc port_hold_slack {port} {
 }
 
 # The endpoints are kept by name, because removing fill below invalidates
-# the timer's paths (run 12 stopped with signal 11 in Path::vertex).
+# the timer's paths (run 12 stopped with signal 11 in Path::vertex). Every
+# endpoint under the margin is taken, not only the failing ones: run 12's
+# database left 30 scan inputs between 0.1 and 5 ps at FF. The slack bound
+# is in the library's time unit (ps).
 set hold_pins {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+                    -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
   lappend hold_pins [get_full_name [$path_end pin]]
 }
 set rerouted {}
