@@ -521,9 +521,13 @@ between 204 and 367 ps at SS through a root buffer at the centre of the core
 registers then form a group, and ``BUFx2`` delay cells are put in front of
 every gate whose group is earlier than the latest group's mean at SS. They are
 added a few at a time and legalized before the groups are timed again, until
-each mean lies within about 10 ps of the target. The SRAM clock pins aim 10 ps
-earlier than the registers, because a macro clocked after the flops that feed
-it loses part of its 50 ps hold (section 11.4). On run 8's placement this took
+each mean lies within about 10 ps of the target. Each SRAM clock pin aims
+10 ps ahead of the target, and no later than 5 ps after the earliest register
+that launches into its port, because a macro clocked after the flops that feed
+it loses part of its 50 ps hold (section 11.4), and the budget of that lateness
+is 20 ps. Its delay cells are rounded down, so that it never overshoots. Run 12
+aimed at the target alone: one write clock, whose 195 launching registers
+stood 15 ps early, came out 20.6 ps after the earliest of them. On run 8's placement this took
 about 190 delay cells and gave 35.5 ps of skew at SS over all registers,
 against 77.7 ps with the tree builder's trunk. Global routing balances the
 groups again on its routes before its repairs, because the routed clock nets
@@ -819,6 +823,11 @@ with the second latency balance in between, and 67 ps from global to
 detailed routing. The margins therefore do not carry the block
 to sign-off alone, and the ECO stage closes the rest with threshold-voltage
 swaps on extracted parasitics, aiming at 10 ps.
+
+Hold is repaired to 10 ps after the tree and after global routing. Routing
+took 30 scan inputs of run 12 below 5 ps at FF (the worst 0.1 ps), and the
+ECO stage puts a delay buffer in front of every endpoint under 5 ps, not only
+the failing ones.
 
 12 Libraries
 ============
