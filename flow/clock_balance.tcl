@@ -62,10 +62,19 @@ proc balance_clock_groups {parasitics stage sram_pins} {
   set micron [$block getDbUnitsPerMicron]
 
   set_propagated_clock [all_clocks]
+  # The SRAM clock pins are timed as register clock pins too, but form
+  # groups of their own and launch nothing that the aim counts: with them
+  # among the launchers, an SRAM whose read data reaches its own write port
+  # aimed at itself and stayed 120 ps early (run 15, stopped at the tree).
+  set is_sram {}
+  foreach pin $sram_pins {
+    dict set is_sram [get_full_name $pin] 1
+  }
   set group_pins  {}
   set clock_pin_of {}
   foreach pin [all_registers -clock_pins] {
     if {[get_name [get_property $pin clocks]] ne "core_clk"
+        || [dict exists $is_sram [get_full_name $pin]]
         || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
