@@ -277,6 +277,16 @@ if {[llength $hold_pins]} {
       lappend locked $inst
     }
   }
+  # A site of padding on each side keeps the new buffers off the pins at
+  # their neighbours' edges: run 16's router found no access point for a
+  # scan enable pin beside one (DRT-1231).
+  set buffer_names {}
+  foreach inst $buffers {
+    lappend buffer_names [$inst getName]
+  }
+  if {[llength $buffer_names]} {
+    set_placement_padding -instances [get_cells $buffer_names] -left 1 -right 1
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -304,9 +314,52 @@ if {[llength $hold_pins]} {
 # Swaps alone leave every wire and pin as the router left them, so the
 # routing stage's own report stands. Any new cell sends its nets through
 # the router, whose report then replaces it.
+# A pin that the router finds without an access point (DRT-1231) stops it.
+# Its net's wires are then taken up and the router runs again, twice at
+# most. The pins are read from this session's log, which is standard output.
+proc unaccessed_pins {} {
+  if {[catch {file readlink /proc/self/fd/1} log] || ![file isfile $log]} {
+    error "eco: the router stopped on DRT-1231, and the log cannot be read"
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {all name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins [string map {\\ ""} $name]
+  }
+  return [lsort -unique $pins]
+}
+
 if {[llength $buffers]} {
   set drc_report $::env(REPORT_DIR)/eco_drc.rpt
-  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]} {
+      break
+    }
+    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+      error "eco: detailed route stopped: $message"
+    }
+    set pins [unaccessed_pins]
+    if {![llength $pins]} {
+      error "eco: the router stopped on DRT-1231, and no pin is named in the log"
+    }
+    global_route -start_incremental
+    foreach name $pins {
+      set slash [string last / $name]
+      set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $name"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: route attempt $attempt stopped at $name, wires of [$net getName] taken up"
+    }
+    global_route -end_incremental
+  }
   if {![design_is_routed]} {
     error "eco: nets left unrouted"
   }
