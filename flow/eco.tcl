@@ -277,16 +277,6 @@ if {[llength $hold_pins]} {
       lappend locked $inst
     }
   }
-  # A site of padding on each side keeps the new buffers off the pins at
-  # their neighbours' edges: run 16's router found no access point for a
-  # scan enable pin beside one (DRT-1231).
-  set buffer_names {}
-  foreach inst $buffers {
-    lappend buffer_names [$inst getName]
-  }
-  if {[llength $buffer_names]} {
-    set_placement_padding -instances [get_cells $buffer_names] -left 1 -right 1
-  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -326,7 +316,7 @@ proc unaccessed_pins {} {
   close $channel
   set pins {}
   foreach {all name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend pins [string map {\\ ""} $name]
+    lappend pins $name
   }
   return [lsort -unique $pins]
 }
@@ -347,7 +337,11 @@ if {[llength $buffers]} {
     global_route -start_incremental
     foreach name $pins {
       set slash [string last / $name]
+      # The log names the instance as the database does, brackets escaped
       set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [string range $name 0 [expr {$slash - 1}]]]]
+      }
       if {$inst eq "NULL"} {
         error "eco: no instance for pin $name"
       }
