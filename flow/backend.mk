@@ -58,11 +58,32 @@ $(ROUTED_ODB): $(STAMPS)/route.hash
 	$(call openroad_stage,route,flow/route.tcl,IN_DB=$(GRT_ODB) OUT_DB=$@)
 
 $(STAMPS)/eco.hash: $(ROUTED_ODB) FORCE
-	$(call content_hash,$(ROUTED_ODB) $(REPORTS)/route_drc.rpt flow/eco.tcl $(FLOW_COMMON),$(OPENROAD_VERSION) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(ECO_SETUP_MARGIN))
+	$(call content_hash,$(ROUTED_ODB) $(REPORTS)/route_drc.rpt flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl $(FLOW_COMMON),$(OPENROAD_VERSION) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(ECO_SETUP_MARGIN))
+
+# Extraction, then swaps and hold buffers, then routing in a fresh session
+# for each attempt, three at most. An attempt that the router stops on
+# DRT-1231 exits with code 3; the pins that its log names go to
+# ECO_PIN_FILE, and the next attempt takes up their nets' wires first.
+ECO_PLACED_ODB := $(OUT)/eco_placed.odb
+ECO_PIN_FILE   := $(REPORTS)/eco_unaccessed.txt
 
 $(ECO_ODB): $(STAMPS)/eco.hash
 	$(call openroad_stage,eco_extract,flow/eco.tcl,IN_DB=$(ROUTED_ODB) ECO_STEP=extract)
-	$(call openroad_stage,eco,flow/eco.tcl,IN_DB=$(ROUTED_ODB) OUT_DB=$@ ECO_STEP=repair)
+	$(call openroad_stage,eco,flow/eco.tcl,IN_DB=$(ROUTED_ODB) OUT_DB=$(ECO_PLACED_ODB) ECO_STEP=repair)
+	@rm -f $(ECO_PIN_FILE) $@
+	@for attempt in 1 2 3; do \
+	  log=$(LOGS)/eco_route_$$attempt.log; rc=0; \
+	  IN_DB=$(ECO_PLACED_ODB) OUT_DB=$@ ROUTED_DB=$(ROUTED_ODB) ECO_PIN_FILE=$(ECO_PIN_FILE) \
+	    /usr/bin/time -f "eco_route $$attempt: %e s, %M kB" -o $(LOGS)/eco_route_$$attempt.time \
+	    $(OPENROAD) flow/eco_route.tcl > $$log 2>&1 || rc=$$?; \
+	  cat $(LOGS)/eco_route_$$attempt.time; \
+	  if [ $$rc -eq 0 ]; then exit 0; fi; \
+	  if [ $$rc -ne 3 ] || [ $$attempt -eq 3 ]; then tail -n 40 $$log; exit 1; fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
+	  if [ -z "$$pins" ]; then echo "eco: DRT-1231 without a pin named in $$log"; exit 1; fi; \
+	  echo "$$pins" >> $(ECO_PIN_FILE); \
+	  echo "eco: route attempt $$attempt stopped on DRT-1231 at" $$pins; \
+	done; exit 1
 
 # ============================================================================
 # Final database

@@ -1,6 +1,10 @@
 # ============================================================================
-# eco.tcl  Timing ECO on the routed database
+# eco.tcl  Timing ECO on the routed database: extraction, swaps and buffers
 # ============================================================================
+# Three sessions: ECO_STEP=extract writes the SPEF of the routed database,
+# ECO_STEP=repair (this file too) swaps cells and places hold buffers and
+# writes OUT_DB unrouted, and eco_route.tcl routes it, in a fresh session
+# for each attempt (see there).
 
 set flow_stage eco
 source flow/setup.tcl
@@ -31,40 +35,7 @@ if {$::env(ECO_STEP) eq "extract"} {
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $spef
 }
-
-# The scan enable and test mode are left free, so that one session times
-# the functional paths and the shift paths together.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
-
-proc ps {seconds} {
-  return [format %.1f [expr {$seconds * 1e12}]]
-}
-
-proc figures {} {
-  return [dict create \
-    setup_wns  [ps [sta::worst_slack_cmd max]] \
-    setup_tns  [ps [sta::total_negative_slack_cmd max]] \
-    setup_ends [sta::endpoint_violation_count max] \
-    hold_wns   [ps [sta::worst_slack_cmd min]] \
-    hold_tns   [ps [sta::total_negative_slack_cmd min]] \
-    hold_ends  [sta::endpoint_violation_count min] \
-    slews      [sta::max_slew_violation_count] \
-    caps       [sta::max_capacitance_violation_count]]
-}
-
-# The router's report of the input counts as its markers
-proc router_markers {file} {
-  if {![file exists $file]} {
-    error "eco: no router report ($file)"
-  }
-  set channel [open $file]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  return $markers
-}
+source flow/eco_common.tcl
 
 set before [figures]
 dict set before markers [router_markers $::env(REPORT_DIR)/route_drc.rpt]
@@ -299,140 +270,11 @@ if {[llength $hold_pins]} {
 }
 
 # ----------------------------------------------------------------------------
-# Detailed route and router check
+# Hand-over to the routing sessions
 # ----------------------------------------------------------------------------
-# Swaps alone leave every wire and pin as the router left them, so the
-# routing stage's own report stands. Any new cell sends its nets through
-# the router, whose report then replaces it.
-# A pin that the router finds without an access point (DRT-1231) stops it.
-# Its net's wires are then taken up and the router runs again, twice at
-# most. The pins are read from this session's log, which is standard output.
-proc unaccessed_pins {} {
-  if {[catch {file readlink /proc/self/fd/1} log] || ![file isfile $log]} {
-    error "eco: the router stopped on DRT-1231, and the log cannot be read"
-  }
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  set pins {}
-  foreach {all name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend pins $name
-  }
-  return [lsort -unique $pins]
-}
-
-if {[llength $buffers]} {
-  set drc_report $::env(REPORT_DIR)/eco_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]} {
-      break
-    }
-    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-      error "eco: detailed route stopped: $message"
-    }
-    set pins [unaccessed_pins]
-    if {![llength $pins]} {
-      error "eco: the router stopped on DRT-1231, and no pin is named in the log"
-    }
-    global_route -start_incremental
-    foreach name $pins {
-      set slash [string last / $name]
-      # The log names the instance as the database does, brackets escaped
-      set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} [string range $name 0 [expr {$slash - 1}]]]]
-      }
-      if {$inst eq "NULL"} {
-        error "eco: no instance for pin $name"
-      }
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco: route attempt $attempt stopped at $name, wires of [$net getName] taken up"
-    }
-    global_route -end_incremental
-  }
-  if {![design_is_routed]} {
-    error "eco: nets left unrouted"
-  }
-} else {
-  set drc_report $::env(REPORT_DIR)/route_drc.rpt
-}
-set markers [router_markers $drc_report]
-puts "eco: $markers router markers in [file tail $drc_report]"
-if {$markers > 0} {
-  error "eco: $markers router markers left"
-}
-
-set sl_cells 0
-set logic_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isCore] && ![regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
-    incr logic_cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr sl_cells
-    }
-  }
-}
 write_db $::env(OUT_DB)
-
-# ----------------------------------------------------------------------------
-# Extracted timing after the ECO
-# ----------------------------------------------------------------------------
-# Extraction comes after the database is written, since it damages the
-# routing in memory.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(REPORT_DIR)/eco_after.spef
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $::env(REPORT_DIR)/eco_after.spef
-}
-set after [figures]
-dict set after markers $markers
-puts "eco: after $after"
-
-set report $::env(REPORT_DIR)/eco.rpt
-set channel [open $report w]
-puts $channel "ECO on [file tail $::env(IN_DB)] with extracted parasitics, worst of the ss and ff corners"
-puts $channel "Func SDC with scan_en and test_mode free, so that shift paths are timed too\n"
-puts $channel [format "%-28s %12s %12s" Figure Before After]
-foreach {key label} {setup_wns  "Setup WNS (ps)"
-                     setup_tns  "Setup TNS (ps)"
-                     setup_ends "Setup failing endpoints"
-                     hold_wns   "Hold WNS (ps)"
-                     hold_tns   "Hold TNS (ps)"
-                     hold_ends  "Hold failing endpoints"
-                     slews      "Slew violations"
-                     caps       "Capacitance violations"
-                     markers    "Router markers"} {
-  puts $channel [format "%-28s %12s %12s" $label [dict get $before $key] [dict get $after $key]]
-}
-puts $channel ""
-puts $channel [format "%-28s %12d" "Vt swaps to SL" $swaps]
-puts $channel [format "%-28s %12d" "Swaps tried and undone" $rejected]
-puts $channel [format "%-28s %12d" "Hold buffers" [llength $buffers]]
-puts $channel [format "%-28s %12s" "SL share of logic cells" [format %.2f%% [expr {100.0 * $sl_cells / $logic_cells}]]]
+set channel [open $eco_state_file w]
+puts $channel [list set eco_state [dict create before $before swaps $swaps rejected $rejected \
+                                     buffers [llength $buffers]]]
 close $channel
-
-# ----------------------------------------------------------------------------
-# Verdict
-# ----------------------------------------------------------------------------
-# A tenth of a picosecond is the rounding of the report.
-set worse {}
-foreach key {setup_wns setup_tns hold_wns hold_tns} {
-  if {[dict get $after $key] < [dict get $before $key] - 0.1} {
-    lappend worse $key
-  }
-}
-foreach key {setup_ends hold_ends slews caps markers} {
-  if {[dict get $after $key] > [dict get $before $key]} {
-    lappend worse $key
-  }
-}
-if {[llength $worse]} {
-  file delete $::env(OUT_DB)
-  error "eco: worse than its input in $worse (see [file tail $report])"
-}
+puts "eco: [llength $buffers] hold buffers and $swaps swaps, written to [file tail $::env(OUT_DB)]"
