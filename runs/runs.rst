@@ -29,6 +29,8 @@ Run     Netlist                          Stage     WNS (ps)    TNS (ps)       Ho
 8       69,835 cells, frozen RTL         sign-off  -62.8       -1,599         +0.5   0        0     10,690       ``signoff_02_frozen_rtl.rst``
 9       69,835 cells, frozen RTL         final     -24.0       -110           -2.0   0        0     \-           ``signoff_03_balanced_clock.rst``
 12      69,835 cells, frozen RTL         sign-off  +10.8       0              +0.1   0        0     10,646       ``signoff_03_balanced_clock.rst``
+14      69,835 cells, frozen RTL         sign-off  +10.8       0              +0.1   0        0     10,646       ``signoff_04_release.rst``
+16      69,835 cells, frozen RTL         routing   \-          \-             \-     0        0     \-           ``signoff_04_release.rst``
 ======= ================================ ========= =========== ============== ====== ======== ===== ============ ==================================
 
 Runs 1 to 4 are at 96 entries, runs 5 to 7 at 64. Run 6 is the RTL of
@@ -41,7 +43,11 @@ without the ECO (commit 6eabb6b), whose sign-off could not read the final
 netlist, so its figures are the final stage's. Runs 10, 11 and 13 were
 stopped by hand before routing. Run 12 is commit 924cc7d from a clean
 clone, resumed at its ECO stage at commit 491a221, and ended in SIGNOFF
-PASS.
+PASS. Run 14 is commit 0d8d089 from a clean clone in one uninterrupted
+make command: it repeated run 12 byte for byte and is release 1.0. Run 15
+was stopped by hand at its clock tree stage. Run 16 (commit 0518886)
+reached routing; its ECO stage stopped on the router's DRT-1231 and the
+run ended with the machine, so it has no sign-off figures.
 For runs 7 and 8 the WNS, TNS and hold are sign-off's (extracted, SS and
 FF), the overflow is global routing's, DRC counts the router's markers and
 the deck's judged markers, and the area is the standard-cell area at
@@ -72,6 +78,7 @@ Run Clock tree Global routing ECO         Final Delay cells Note
 8   5,516      5,988          \-          5,988 \-          ECO off
 9   4,737      5,303          \-          5,303 197         ECO off, sign-off stopped on names
 12  4,718      5,297          4           5,301 269         ECO on, SIGNOFF PASS
+14  4,718      5,297          4           5,301 269         run 12 repeated, release 1.0
 === ========== ============== =========== ===== =========== ========================================
 
 The clock tree stages of runs 7 and 8 logged 56 and 2,792 inserted hold
