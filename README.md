@@ -10,22 +10,25 @@ bank, four banks) for the fields that no search reads.
 
 ![Routed layout](runs/hanover_lq_final.png)
 
-Run 12 (commit 924cc7d, resumed at its ECO stage at commit 491a221) ended
-in **SIGNOFF PASS**: 28 checks passed, none open, with setup at +10.8 ps at
-SS and hold at +0.1 ps at FF after the ECO. The run went from a clean clone
-through routing in one make command. Its ECO stage then stopped three times
-on faults of the ECO script, each fixed in a commit of its own, and the same
-make command was given again in the clone, redoing only the ECO and what
-follows it. One uninterrupted `make signoff` from a clean checkout at one
-commit has not been made with this flow yet, so the block is signed off on a
-resumed run. A second sign-off run on run 12's database at commit 955c28c,
-with the committed views and `runs/signoff.csv`, gave SIGNOFF PASS with 30
-checks passed, rebuilt and record among them. The project's own checks
-failed twice in run 12: the SRAM
-clock lateness at SS is 20.6 ps against the specification's 20 ps, and the
-timing-model check's negative case was a stale fixture (fixed after the run
-and passed on run 12's views). The record is
-`runs/signoff_03_balanced_clock.rst`.
+**Release 1.0** is commit 0d8d089 (tag `v1.0`), signed off by run 14:
+one uninterrupted `make THREADS=8 SIGNOFF_FLAGS=--record signoff` from a
+clean clone at that commit, with `build/` empty. It ended in **SIGNOFF
+PASS** with 29 checks passed and none open, and the sign-off command with
+`--release` on the same build gave SIGNOFF PASS with 30 checks, rebuilt
+(4 of 4) and record (26 of 26) among them. Setup is +10.8 ps at SS and hold
++0.1 ps at FF. Run 14 repeated run 12 byte for byte (the synthesis
+netlist, the scan, grid and clock tree databases, the ECO report, the four
+committed views and `runs/signoff.csv`), so the figures below are run 12's
+and run 14's alike. The project's own checks passed in run 14 except one:
+the SRAM clock lateness at SS is 20.6 ps against the specification's
+20 ps. The record is `runs/signoff_04_release.rst`; run 12's causes and
+fixes are in `runs/signoff_03_balanced_clock.rst`.
+
+The flow at later commits aims each SRAM clock at its own launching
+registers, buffers every hold endpoint under 5 ps in the ECO, and routes
+the ECO in a fresh session for each attempt. No run of that flow has yet
+reached sign-off: run 16 stopped in its ECO on the router's DRT-1231 (see
+the record).
 
 Since run 8 the flow draws its own clock trunk, balances the gated branches
 to one latency at the clock tree and again on the global routes, lets the
@@ -34,9 +37,9 @@ stage on extracted parasitics, which `make signoff` runs by default.
 
 ## Targets and results
 
-The table gives each target against the latest measurement. The figures
-come from run 12: the frozen RTL with the scripts of commit 491a221, judged
-by `signoff` and by the project's own checks on the same final database.
+The table gives each target against the release run's measurement. The
+figures come from run 14 at commit 0d8d089 (equal to run 12's), judged by
+`signoff` and by the project's own checks on the same final database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -87,7 +90,7 @@ cycle are counted, as `lq_regs` does. Synthesis gives the same 69,835 cells.
 
 ## What is closed and what is open
 
-Closed at this commit:
+Closed at release 1.0:
 
 - The specification (`doc/spec.rst`), the port and register specification
   (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
@@ -103,28 +106,29 @@ Closed at this commit:
 - The flow from synthesis to the GDS and the hand-off views, with
   content-hashed stages, a drawn clock trunk with balanced branches, and an
   ECO stage on extracted parasitics.
-- Sign-off of run 12: SIGNOFF PASS, 28 checks, with setup, hold, slew,
-  clock slew, port skew and IR drop met.
+- One uninterrupted `make signoff` from a clean checkout at one commit
+  (run 14): SIGNOFF PASS, with setup, hold, slew, clock slew, port skew and
+  IR drop met, and `--release` passing as well.
 - The port-register budgets of the specification (north 27.2 ps, west
   17.9 ps at SS against 30 ps).
 - The LEF and Liberty views in `views/`, held by sign-off's rebuilt check
-  (4 of 4 items on run 12's build), and `runs/signoff.csv`, recorded from
-  run 12.
+  (4 of 4 items in run 14), and `runs/signoff.csv`, recorded by run 12 and
+  equal in run 14.
 
 Open:
 
-- One uninterrupted `make signoff` from a clean checkout at one commit.
-  Run 12 was resumed at its ECO stage after three faults of the ECO script.
 - The SRAM clock lateness at SS: 20.6 ps against the specification's 20 ps
-  (`signoff/pending`). The balance aims each SRAM clock 10 ps ahead of the
-  mean over all registers rather than ahead of its own source registers.
-- Hold at FF has 0.1 ps of margin, on a scan input.
-- Hold buffers: 5,301 in run 12's final database, most on scan shift paths
-  and on the input ports, whose 0 ps minimum input delay counts from the
-  mean clock arrival (`runs/runs.rst`, section 3).
-- Release 1.0 waits for the uninterrupted run. The integration notes
-  (`doc/integration.rst`) carry run 12's figures, except two driver
-  allowances measured on run 8.
+  in the release (one write clock, bank 1's PC SRAM). The release's balance
+  aims each SRAM clock 10 ps ahead of the mean over all registers rather
+  than at its own launching registers. The later flow's aim has not yet
+  been measured on a final database.
+- Hold at FF has 0.1 ps of margin, on a scan input; the later flow's ECO
+  buffers every endpoint under 5 ps, not yet run to the end.
+- Hold buffers: 5,301 in the release's final database, most on scan shift
+  paths and on the input ports, whose 0 ps minimum input delay counts from
+  the mean clock arrival (`runs/runs.rst`, section 3).
+- The integration notes (`doc/integration.rst`) carry the release's
+  figures, except two driver allowances measured on run 8.
 
 ## Building
 
@@ -142,15 +146,16 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make synth` | synthesis (`NUM_ENTRIES=N` for another size) |
 | `make place` | floorplan, scan-flop swap, power grid and placement |
 | `make stitch` | scan chains stitched by location |
-| `make cts grt route` | clock tree, global route with repair, local supply straps and detailed route (`THREADS=8` was used for run 12) |
+| `make cts grt route` | clock tree, global route with repair, local supply straps and detailed route (`THREADS=8` was used for runs 12 and 14, which then repeat exactly) |
 | `make eco` | threshold-voltage swaps and hold buffers on the routed database with extracted parasitics; on by default (`ECO=0` skips it) |
 | `make final gds views` | fill, final database, netlist, SPEF and SDC, the GDS, and the hand-off views in `build/hanover_lq/views/` (`doc/integration.rst`); the LEF and Liberty models are also committed in `views/` |
 | `make signoff` | everything above, the sign-off command, and the own checks: scan shift, reset simulation, SLVT share and utilization, clock arrivals, idle power ratio, IR picture, timing model against flat timing (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make model` | both Murphi models and the model tests (about ten minutes, not in CI) |
 
 Results go to `build/`, which may be a link to a cache folder. A stage is
-redone when the content of its inputs changes. In run 12, at eight threads,
-the stages from synthesis to routing took about 1.7 hours, most of it in
+redone when the content of its inputs changes. Run 14 took 3 h 14 min
+from a clean clone at eight threads. In run 12 the stages from synthesis
+to routing took about 1.7 hours, most of it in
 detailed routing (45 minutes, 15.6 GB), global routing with repair (29
 minutes) and the clock tree (24 minutes). The ECO took 23 minutes (17.8 GB),
 the views 8 minutes, the sign-off run 18 minutes and the own checks about
