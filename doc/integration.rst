@@ -16,18 +16,20 @@ carries its supply grid on M8 and M9, which the top feeds through C4 bumps
 placed over the block. Every port and protocol rule is that of the
 Hanover-LQ interface.
 
-The figures come from run 12 (Hanover-LQ flow runs, run 12) and from the
-views that ``flow/views.tcl`` wrote from its final database. Run 12 built
-the frozen RTL with ``make signoff`` from a clean clone at commit 924cc7d
-and was resumed at its ECO stage at commit 491a221, as the record "Runs 9
-to 13: drawn clock trunk, balanced branches and ECO" describes. A figure
-that run 12 did not renew is marked as run 8's. The figures are kept in
-tables so that a later run can replace them.
+The figures come from release 1.0: commit 0d8d089, built by run 14
+(Hanover-LQ flow runs, run 14) with one uninterrupted ``make signoff`` from
+a clean clone, and from the views that ``flow/views.tcl`` wrote from its
+final database. Run 14 repeated run 12 byte for byte, from the synthesis
+netlist to the four committed views, so the figures measured on run 12's
+database (the record "Runs 9 to 13: drawn clock trunk, balanced branches
+and ECO") are the release's. A figure that run 12 did not renew is marked
+as run 8's. The figures are kept in tables so that a later run can replace
+them.
 
-The block passed sign-off on run 12, but no uninterrupted ``make signoff``
-at one commit has been made yet, and the SRAM clock lateness at SS is
-20.6 ps against the specification's 20 ps. Section 10 lists these and the
-other open limits.
+The release passed sign-off (SIGNOFF PASS, also with ``--release``), and
+misses one budget of the specification that the project's own clock script
+measures: the SRAM clock lateness at SS is 20.6 ps against 20 ps. Section
+10 lists it and the other open limits.
 
 2 Views
 =======
@@ -374,12 +376,8 @@ none of them at its ports.
 10 Known limits
 ===============
 
-The limits below hold for the views of run 12.
+The limits below hold for the views of release 1.0 (runs 12 and 14).
 
-- The block passed sign-off on a resumed run. The ECO stage of run 12
-  stopped three times on faults of the ECO script and was resumed after
-  each fix, and no uninterrupted ``make signoff`` from a clean checkout at
-  one commit has been made yet.
 - SRAM clocks arrive up to 20.6 ps after their source registers at SS
   (5.1 ps at FF), against 20 ps. This is the one budget of the
   specification still open.
