@@ -829,6 +829,13 @@ took 30 scan inputs of run 12 below 5 ps at FF (the worst 0.1 ps), and the
 ECO stage puts a delay buffer in front of every endpoint under 5 ps, not only
 the failing ones.
 
+The ECO's buffers send their nets, and only those, through the detailed
+router again. The router can stop on a pin without an access point
+(DRT-1231) on a net that the ECO did not touch, as in run 16. Each routing
+attempt is therefore a session of its own on the repair session's database,
+three at most, and each later attempt first takes up the wires of the nets
+whose pins stopped an earlier one, so that the router draws them anew.
+
 12 Libraries
 ============
 
