@@ -4,12 +4,16 @@
 
 MODEL_CHECK := sh model/check_model.sh
 
+# The interpreter that has pytest: where python3 is not the distribution's,
+# the distribution's pytest sits beside /usr/bin/python3 (.ci/run picks it)
+PYTEST_PYTHON ?= python3
+
 .PHONY: model model-test model-messages model-pipeline
 
 model: model-test model-messages model-pipeline
 
 model-test:
-	python3 -m pytest -q -p no:cacheprovider -m quick model
+	$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider -m quick model
 
 # ----------------------------------------------------------------------------
 # Message model
