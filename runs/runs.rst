@@ -31,6 +31,7 @@ Run     Netlist                          Stage     WNS (ps)    TNS (ps)       Ho
 12      69,835 cells, frozen RTL         sign-off  +10.8       0              +0.1   0        0     10,646       ``signoff_03_balanced_clock.rst``
 14      69,835 cells, frozen RTL         sign-off  +10.8       0              +0.1   0        0     10,646       ``signoff_04_release.rst``
 16      69,835 cells, frozen RTL         routing   \-          \-             \-     0        0     \-           ``signoff_04_release.rst``
+18      69,835 cells, frozen RTL         sign-off  +11.3       0              +5.2   0        0     10,640       ``signoff_04_release.rst``
 ======= ================================ ========= =========== ============== ====== ======== ===== ============ ==================================
 
 Runs 1 to 4 are at 96 entries, runs 5 to 7 at 64. Run 6 is the RTL of
@@ -47,7 +48,10 @@ PASS. Run 14 is commit 0d8d089 from a clean clone in one uninterrupted
 make command: it repeated run 12 byte for byte and is release 1.0. Run 15
 was stopped by hand at its clock tree stage. Run 16 (commit 0518886)
 reached routing; its ECO stage stopped on the router's DRT-1231 and the
-run ended with the machine, so it has no sign-off figures.
+run ended with the machine, so it has no sign-off figures. Run 17 (commit
+5afb45b) was stopped by hand in detailed routing. Run 18 is commit 83029a9
+from a clean clone, restarted once at the same commit; its own figures are
+in section 5 of its record.
 For runs 7 and 8 the WNS, TNS and hold are sign-off's (extracted, SS and
 FF), the overflow is global routing's, DRC counts the router's markers and
 the deck's judged markers, and the area is the standard-cell area at
@@ -79,6 +83,7 @@ Run Clock tree Global routing ECO         Final Delay cells Note
 9   4,737      5,303          \-          5,303 197         ECO off, sign-off stopped on names
 12  4,718      5,297          4           5,301 269         ECO on, SIGNOFF PASS
 14  4,718      5,297          4           5,301 269         run 12 repeated, release 1.0
+18  4,683      5,187          34          5,221 248         ECO margin 5 ps, SRAM clock aim
 === ========== ============== =========== ===== =========== ========================================
 
 The clock tree stages of runs 7 and 8 logged 56 and 2,792 inserted hold

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. signoff_04_release.rst  Runs 14 to 16, release 1.0 and the SRAM clock aim
+.. signoff_04_release.rst  Runs 14 to 18, release 1.0 and the SRAM clock aim
 .. ===========================================================================
 
 ====================================================
-Runs 14 to 16: release 1.0 and the SRAM clock aim
+Runs 14 to 18: release 1.0 and the SRAM clock aim
 ====================================================
 
 1 Runs
@@ -25,6 +25,12 @@ Run     Commit   Outcome
 16      0518886  ran through routing; the ECO stage stopped twice, on DRT-1231 and on a
                  fault of its retry, and the same make command was given again in the
                  clone at a169e8d and at 5afb45b (section 4)
+17      5afb45b  stopped by hand in detailed routing, to leave the cores to run 18
+                 (section 5)
+18      83029a9  restarted once at the same commit after a stop by mistake in global
+                 routing; ran through its ECO (two routing attempts), SIGNOFF FAIL on
+                 rebuilt alone (the committed views were the release's); with its views
+                 and record committed, ``--release`` at 0b31bc2 (section 5)
 ======= ======== =========================================================================
 
 2 Run 14, the release run
@@ -182,3 +188,142 @@ routing attempt of the ECO is a fresh OpenROAD session that reads the
 repair session's database, and a DRT-1231 stop exits with code 3 so that
 the make recipe records the named pins and starts the next attempt, which
 first takes up those nets' wires.
+5 Runs 17 and 18, the closing run
+=================================
+
+Runs 17 (commit 5afb45b, the ECO retry inside the session) and 18 (commit
+83029a9, each routing attempt of the ECO in a fresh session) started from
+clean clones two minutes apart on a new machine, whose 2.0 GHz cores took
+about 1.7 times run 14's time for each stage. At 09:33 the make command of
+run 18 was stopped by mistake, four minutes into its global routing, and
+the same make command was given again in the clone at the same commit; the
+stages before global routing were kept, since their inputs had not
+changed. Run 17 was stopped by hand at 11:03 in detailed routing, to give
+run 18 the cores: the first iteration of run 17's full detailed route
+showed 22,026 violations at 80%, the figure that run 16's in-session retry
+had shown, so that retry had been a second full detailed route, not an
+incremental one.
+
+5.1 Stages of run 18
+--------------------
+
+The stages up to routing repeat run 16 figure for figure (the clock tree
+database is byte for byte that of run 17 as well).
+
+================ ============ ==============================================
+Stage            Time         Notes
+================ ============ ==============================================
+synthesis        145 s        69,835 cells
+place            417 s        +14.0 ps
+cts              2,410 s      +22.1 ps, hold +9.1 ps; 4,683 hold buffers,
+                              186 delay cells
+grt              3,718 s      -61.4 ps before repair, +29.4 ps and hold
+                              +9.7 ps after it, no overflow; 5,187 hold
+                              buffers, 248 delay cells
+route            5,316 s      0 router markers, 15.3 GB
+eco              3,633 s      extraction 120 s, repair 447 s, routing
+                              attempts of 1,095 s and 1,971 s
+final, GDS       369 s
+================ ============ ==============================================
+
+5.2 The ECO
+-----------
+
+.. code-block:: text
+
+   Figure                             Before        After
+   Setup WNS (ps)                       -6.6         11.3
+   Setup TNS (ps)                       -9.5          0.0
+   Setup failing endpoints                 4            0
+   Hold WNS (ps)                        -5.1          4.9
+   Hold TNS (ps)                        -6.4          0.0
+   Hold failing endpoints                  4            0
+   Router markers                          0            0
+   Vt swaps to SL                         19
+   Hold buffers                           34
+
+The 19 swaps came in one pass, at the 10 ps aim. The 34 buffers hold every
+endpoint that was under 5 ps, one of them on the net of ``scan_out[15]``.
+The first routing attempt stopped on DRT-1231 at
+``u_entry_array.entry_line[24]_reg/SE``, the pin of runs 16's stops, after
+its pin access and most of its first iteration (58 to 68 violations, so
+the route was incremental). The second attempt, a fresh session, took up
+the wires of that pin's net (``net24143``) and routed clean: 110
+violations after its first iteration, 39 at 90% of the second, 6 after it
+and 0 after the third.
+
+5.3 Sign-off of run 18
+----------------------
+
+These lines are the tool's own, from the make target's run at commit
+83029a9, whose committed Liberty models were still release 1.0's:
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 4 items passed, 4 s
+         fail views/hanover_lq_ss.lib: 4815 entries differ from build/hanover_lq/views/hanover_lq_ss.lib:
+         hanover_lq/axi_arready/timing/cell_rise/values (307.23517 against 300.21973), ...
+   PASS  slack        45 of 45 items passed, 478 s
+   PASS  gatesim      24 of 24 items passed, 558 s
+   PASS  ir           2 of 2 items passed, 1160 s
+   PASS  drc          3 of 3 items passed, 1167 s
+   PASS  routing      6 of 6 items passed, 1338 s
+   PASS  clocks       16 of 16 items passed, 1796 s
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hanover_lq (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+The LEF came out equal to the byte; the three Liberty models differ, since
+the clock tree and the ECO changed the port arcs by up to a few percent.
+Sign-off's figures: setup +11.3 ps at SS (``u_core_reset_sync.second_stage_reg``
+to the retire gate's enable), hold +5.2 ps at FF (a scan input), output
+hold +12.3 ps at FF (``scan_out[15]``), port-register skew 36.4 ps at SS
+against 55.6 ps, clock pin slew 30.4 ps at TT, IR drop 1.95% on VDD and
+2.09% on VSS, 76.3 mW at the power virus (TT).
+
+The three Liberty models and ``runs/signoff.csv`` of run 18 were then
+committed (commits e2a2daf and 0b31bc2), and the sign-off command was run
+with ``--release`` on run 18's build from a clean clone at commit 0b31bc2,
+in an output folder of its own:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  slack        45 of 45 items passed, 500 s
+   PASS  clocks       16 of 16 items passed, 2021 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS hanover_lq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This sign-off stands on a build that the make command made at commit
+83029a9, restarted once; the commits after it change no flow input, only
+the committed views, the record and the documents. A clean
+``make signoff`` at commit 0b31bc2 or later has not been run.
+
+5.4 Own checks of run 18
+------------------------
+
+From the make target's run, on run 18's final database:
+
+.. code-block:: text
+
+   scan_shift: PASS, 16 chains, 8271 flops
+   reset-sim: PASS (45 s)
+   FIGURE slvt_logic_pct                  1.68  PASS  (1351 of 80569 logic cells, at most 25%)
+   FIGURE utilization_pct                50.28  PASS  (cells and macros over the core, 46% at the start, at most 60%)
+   FIGURE core_clk_north_ss_offset_ps            37.2  FAIL  (at most 30 ps)
+   FIGURE core_clk_west_ss_offset_ps             28.7  PASS  (at most 30 ps)
+   FIGURE core_clk_north_ff_offset_ps            23.2  PASS  (at most 30 ps)
+   FIGURE core_clk_west_ff_offset_ps             18.6  PASS  (at most 30 ps)
+   FIGURE core_clk_sram_ss_lateness_ps            0.0  PASS  (at most 20 ps)
+   FIGURE core_clk_sram_ff_lateness_ps            3.5  PASS  (at most 20 ps)
+   measure-clocks FAILED
+
+The SRAM aim closed the SRAM budget (20.6 ps in the release, 0.0 ps here),
+and the north port registers at SS moved from 27.2 ps to 37.2 ps from
+their mean, over the specification's 30 ps; sign-off's worst port register
+is ``retire_resp_valid[2]_reg``, 408.2 ps against a mean of 371.8 ps. The
+global-route balance left its groups between 383.8 and 428.1 ps around a
+target of 412.7 ps, as in run 16; why the north port registers spread
+further than in the release has not been traced. Run 18 is therefore not
+released, and release 1.0 stays run 14.
+
+The idle power ratio, the IR picture and the timing-model check (measure-power, measure-ir, check-model) had not finished when this section was written.

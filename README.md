@@ -26,9 +26,17 @@ fixes are in `runs/signoff_03_balanced_clock.rst`.
 
 The flow at later commits aims each SRAM clock at its own launching
 registers, buffers every hold endpoint under 5 ps in the ECO, and routes
-the ECO in a fresh session for each attempt. No run of that flow has yet
-reached sign-off: run 16 stopped in its ECO on the router's DRT-1231 (see
-the record).
+the ECO in a fresh session for each attempt. Run 18 built it from a clean
+clone at commit 83029a9. Its `make signoff` passed 28 checks and failed
+one, rebuilt, because the committed Liberty models were still the
+release's. With run 18's models and `runs/signoff.csv` committed, the
+sign-off command with `--release` on run 18's build, from a clean clone at
+commit 0b31bc2, gave SIGNOFF PASS with 30 checks. Run 18 meets the SRAM clock budget (0.0 ps
+at SS) and holds 5.2 ps at FF, but its north port registers lie 37.2 ps
+from their mean at SS against the specification's 30 ps, so it is not
+released. Its make command was stopped once by mistake, four minutes into
+global routing, and given again at the same commit. Record:
+`runs/signoff_04_release.rst`, section 5.
 
 Since run 8 the flow draws its own clock trunk, balances the gated branches
 to one latency at the clock tree and again on the global routes, lets the
@@ -37,36 +45,38 @@ stage on extracted parasitics, which `make signoff` runs by default.
 
 ## Targets and results
 
-The table gives each target against the release run's measurement. The
-figures come from run 14 at commit 0d8d089 (equal to run 12's), judged by
-`signoff` and by the project's own checks on the same final database.
+The table gives each target against the release run's measurement and
+against run 18's. The release figures come from run 14 at commit 0d8d089
+(equal to run 12's), run 18's from its final database at commit 83029a9
+(the flow of the latest commit), each judged by `signoff` and by the
+project's own checks on the same final database.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Sustained allocations per 1000 cycles | at least 4000 | 4000 | signoff bench, `+test=workload` |
-| Sustained completions per 1000 cycles | at least 2000 | 2000 | signoff bench, `+test=workload` |
-| Sustained snoops per 1000 cycles | at least 1000 | 1000 | signoff bench, `+test=workload` |
-| Sustained retirements per 1000 cycles | at least 4000 | 4000 | signoff bench, `+test=workload` |
-| Snoop to flush request, no contention | at most 6 cycles | 5 | signoff bench, `+test=latency` |
-| One-cycle search of every entry | every entry, one cycle | by design; checked by the bench's reference model | `+test=random` and directed runs |
-| Setup, func, SS, placed | WNS no worse than -55 ps | +14.0 ps | `make place`, flow report |
-| Setup, both modes, SS, signed off | met | func +10.8 ps, shift +557.7 ps | signoff slack |
-| Hold, both modes, FF, signed off | met | +0.1 ps (a scan input), output hold +2.7 ps | signoff slack |
-| Clock at port registers | within 5% of the period of the mean | 27.1 ps against 55.6 ps | signoff clocks |
-| Clock pin slew at TT | at most 60 ps | 30.8 ps | signoff clocks |
-| Port registers and SRAM clocks, specification's own budgets | port registers within 30 ps of the mean, SRAM clocks at most 20 ps later than their source registers | north 27.2 ps and west 17.9 ps at SS (16.9 and 14.6 ps at FF); SRAM 20.6 ps at SS (**miss by 0.6 ps**) and 5.1 ps at FF | `make measure-clocks` |
-| SLVT share of cells | at most 25% | 1.53% of logic cells | `make measure-cells` |
-| Static IR drop at the power virus | at most 2.4% (3% at 1.25 times) | VDD 1.95%, VSS 2.09% | signoff ir, `runs/hanover_lq_ir.png` |
-| Idle standard-cell power | at most 15% of the sustained run | 6.16% (idle 1.68 mW, sustained 27.3 mW, at TT with extracted parasitics) | `make measure-power` on the final netlist, `+test=idle` and `+test=workload` activity |
-| Power at the power virus | none | 76.4 mW (TT) | signoff power |
-| Cell count | about 50,000 planned | 69,835 synthesized, 80,656 logic cells final | signoff size, `make measure-cells` |
-| Utilization | 46% at the start | 45.7% at the start, 50.3% final | `make measure-cells` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | signoff coverage |
-| Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | signoff mutants |
-| DRC, LVS, routing | clean | pass (DRC on 52 of 260 windows) | signoff drc, lvs, routing |
-| Gate-level simulation | every run passes | 24 of 24 | signoff gatesim |
-| Scan shift, every chain | pattern returned | pass, 16 chains, 8,271 flops | `make scan-shift` on the final netlist |
-| Four-state reset simulation | no control output unknown | pass | `make reset-sim` on the final netlist |
+| Target | Limit | Release 1.0 (run 14) | Run 18 | Source |
+|---|---|---|---|---|
+| Sustained allocations per 1000 cycles | at least 4000 | 4000 | 4000 | signoff bench, `+test=workload` |
+| Sustained completions per 1000 cycles | at least 2000 | 2000 | 2000 | signoff bench, `+test=workload` |
+| Sustained snoops per 1000 cycles | at least 1000 | 1000 | 1000 | signoff bench, `+test=workload` |
+| Sustained retirements per 1000 cycles | at least 4000 | 4000 | 4000 | signoff bench, `+test=workload` |
+| Snoop to flush request, no contention | at most 6 cycles | 5 | 5 | signoff bench, `+test=latency` |
+| One-cycle search of every entry | every entry, one cycle | by design; checked by the bench's reference model | the same | `+test=random` and directed runs |
+| Setup, func, SS, placed | WNS no worse than -55 ps | +14.0 ps | +14.0 ps | `make place`, flow report |
+| Setup, both modes, SS, signed off | met | func +10.8 ps, shift +557.7 ps | func +11.3 ps, shift +550.4 ps | signoff slack |
+| Hold, both modes, FF, signed off | met | +0.1 ps (a scan input), output hold +2.7 ps | +5.2 ps (a scan input), output hold +12.3 ps | signoff slack |
+| Clock at port registers | within 5% of the period of the mean | 27.1 ps against 55.6 ps | 36.4 ps against 55.6 ps | signoff clocks |
+| Clock pin slew at TT | at most 60 ps | 30.8 ps | 30.4 ps | signoff clocks |
+| Port registers and SRAM clocks, specification's own budgets | port registers within 30 ps of the mean, SRAM clocks at most 20 ps later than their source registers | north 27.2 ps and west 17.9 ps at SS (16.9 and 14.6 ps at FF); SRAM 20.6 ps at SS (**miss by 0.6 ps**) and 5.1 ps at FF | north 37.2 ps (**miss by 7.2 ps**) and west 28.7 ps at SS (23.2 and 18.6 ps at FF); SRAM 0.0 ps at SS and 3.5 ps at FF | `make measure-clocks` |
+| SLVT share of cells | at most 25% | 1.53% of logic cells | 1.68% of logic cells | `make measure-cells` |
+| Static IR drop at the power virus | at most 2.4% (3% at 1.25 times) | VDD 1.95%, VSS 2.09% | VDD 1.95%, VSS 2.09% | signoff ir, `runs/hanover_lq_ir.png` |
+| Idle standard-cell power | at most 15% of the sustained run | 6.16% (idle 1.68 mW, sustained 27.3 mW, at TT with extracted parasitics) | measure-power had not finished when this table was written | `make measure-power` on the final netlist, `+test=idle` and `+test=workload` activity |
+| Power at the power virus | none | 76.4 mW (TT) | 76.3 mW (TT) | signoff power |
+| Cell count | about 50,000 planned | 69,835 synthesized, 80,656 logic cells final | 80,569 logic cells final | signoff size, `make measure-cells` |
+| Utilization | 46% at the start | 45.7% at the start, 50.3% final | 50.3% final | `make measure-cells` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | 99.6% of lines, 99.5% of branches | signoff coverage |
+| Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | signoff mutants |
+| DRC, LVS, routing | clean | pass (DRC on 52 of 260 windows) | pass (DRC on 52 of 260 windows) | signoff drc, lvs, routing |
+| Gate-level simulation | every run passes | 24 of 24 | 24 of 24 | signoff gatesim |
+| Scan shift, every chain | pattern returned | pass, 16 chains, 8,271 flops | pass, 16 chains, 8,271 flops | `make scan-shift` on the final netlist |
+| Four-state reset simulation | no control output unknown | pass | pass | `make reset-sim` on the final netlist |
 
 Clock insertion at SS averages 393 ps at the north port registers and 404 ps
 at the west ones for core_clk, and 174 ps for cfg_clk, and 97.5% of the
@@ -112,23 +122,32 @@ Closed at release 1.0:
 - The port-register budgets of the specification (north 27.2 ps, west
   17.9 ps at SS against 30 ps).
 - The LEF and Liberty views in `views/`, held by sign-off's rebuilt check
-  (4 of 4 items in run 14), and `runs/signoff.csv`, recorded by run 12 and
-  equal in run 14.
+  (4 of 4 items in run 14 at the release commit), and `runs/signoff.csv`,
+  recorded by run 12 and equal in run 14. Both were renewed from run 18
+  after the release.
 
 Open:
 
-- The SRAM clock lateness at SS: 20.6 ps against the specification's 20 ps
-  in the release (one write clock, bank 1's PC SRAM). The release's balance
-  aims each SRAM clock 10 ps ahead of the mean over all registers rather
-  than at its own launching registers. The later flow's aim has not yet
-  been measured on a final database.
-- Hold at FF has 0.1 ps of margin, on a scan input; the later flow's ECO
-  buffers every endpoint under 5 ps, not yet run to the end.
-- Hold buffers: 5,301 in the release's final database, most on scan shift
-  paths and on the input ports, whose 0 ps minimum input delay counts from
-  the mean clock arrival (`runs/runs.rst`, section 3).
+- The specification's clock budgets, each missed by one of the two flows:
+  the release misses the SRAM clock lateness at SS (20.6 ps against 20 ps,
+  bank 1's PC SRAM write clock; its balance aims each SRAM clock 10 ps
+  ahead of the mean over all registers), and the later flow (run 18) meets
+  it but leaves the north port registers 37.2 ps from their mean at SS
+  against 30 ps (signoff's worst port register is
+  `retire_resp_valid[2]_reg`, 36.4 ps after the mean). The cause of the
+  north offset in run 18 has not been traced yet.
+- Hold at FF has 0.1 ps of margin in the release, on a scan input; run 18
+  has 5.2 ps.
+- One uninterrupted `make signoff` of the later flow at a commit whose
+  committed views are its own: run 18 was restarted once and its views
+  were committed after it.
+- Hold buffers: 5,301 in the release's final database (5,221 in run 18's),
+  most on scan shift paths and on the input ports, whose 0 ps minimum input
+  delay counts from the mean clock arrival (`runs/runs.rst`, section 3).
 - The integration notes (`doc/integration.rst`) carry the release's
-  figures, except two driver allowances measured on run 8.
+  figures, except two driver allowances measured on run 8. The views
+  committed at later commits are run 18's; release 1.0's are those at
+  commit 0d8d089.
 
 ## Building
 
