@@ -326,4 +326,15 @@ target of 412.7 ps, as in run 16; why the north port registers spread
 further than in the release has not been traced. Run 18 is therefore not
 released, and release 1.0 stays run 14.
 
-The idle power ratio, the IR picture and the timing-model check (measure-power, measure-ir, check-model) had not finished when this section was written.
+.. code-block:: text
+
+   FIGURE idle_power_ratio_pct             6.11  PASS  (at most 15%)
+   FIGURE ir_drop_vdd_pct  1.950  PASS  (13.65 mV of 0.700 V, at most 2.4%)
+   FIGURE ir_drop_vss_pct  2.091  PASS  (14.64 mV of 0.700 V, at most 2.4%)
+   check_model: PASS 18 figures within 2.0 ps      (SS, TT and FF)
+   check_model: FAIL 1 of 18 figures differ by more than 2.0 ps   (the model with a wrong arc, as it must)
+   signoff: 2 failed
+
+The two failures of the make target are sign-off's rebuilt check (section
+5.3) and the north port registers of measure-clocks. Idle power is 1.67 mW
+against 27.3 mW sustained at TT.

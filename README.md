@@ -67,7 +67,7 @@ project's own checks on the same final database.
 | Port registers and SRAM clocks, specification's own budgets | port registers within 30 ps of the mean, SRAM clocks at most 20 ps later than their source registers | north 27.2 ps and west 17.9 ps at SS (16.9 and 14.6 ps at FF); SRAM 20.6 ps at SS (**miss by 0.6 ps**) and 5.1 ps at FF | north 37.2 ps (**miss by 7.2 ps**) and west 28.7 ps at SS (23.2 and 18.6 ps at FF); SRAM 0.0 ps at SS and 3.5 ps at FF | `make measure-clocks` |
 | SLVT share of cells | at most 25% | 1.53% of logic cells | 1.68% of logic cells | `make measure-cells` |
 | Static IR drop at the power virus | at most 2.4% (3% at 1.25 times) | VDD 1.95%, VSS 2.09% | VDD 1.95%, VSS 2.09% | signoff ir, `runs/hanover_lq_ir.png` |
-| Idle standard-cell power | at most 15% of the sustained run | 6.16% (idle 1.68 mW, sustained 27.3 mW, at TT with extracted parasitics) | measure-power had not finished when this table was written | `make measure-power` on the final netlist, `+test=idle` and `+test=workload` activity |
+| Idle standard-cell power | at most 15% of the sustained run | 6.16% (idle 1.68 mW, sustained 27.3 mW, at TT with extracted parasitics) | 6.11% (idle 1.67 mW, sustained 27.3 mW) | `make measure-power` on the final netlist, `+test=idle` and `+test=workload` activity |
 | Power at the power virus | none | 76.4 mW (TT) | 76.3 mW (TT) | signoff power |
 | Cell count | about 50,000 planned | 69,835 synthesized, 80,656 logic cells final | 80,569 logic cells final | signoff size, `make measure-cells` |
 | Utilization | 46% at the start | 45.7% at the start, 50.3% final | 50.3% final | `make measure-cells` |
@@ -78,7 +78,10 @@ project's own checks on the same final database.
 | Scan shift, every chain | pattern returned | pass, 16 chains, 8,271 flops | pass, 16 chains, 8,271 flops | `make scan-shift` on the final netlist |
 | Four-state reset simulation | no control output unknown | pass | pass | `make reset-sim` on the final netlist |
 
-Clock insertion at SS averages 393 ps at the north port registers and 404 ps
+The routed picture above and the IR map `runs/hanover_lq_ir.png` are run
+18's; its worst drops equal the release's to the hundredth of a percent.
+
+In the release, clock insertion at SS averages 393 ps at the north port registers and 404 ps
 at the west ones for core_clk, and 174 ps for cfg_clk, and 97.5% of the
 clock sinks sit behind a clock gate (`make measure-clocks`). The timing
 models agree with flat timing of the final netlist within 2 ps at SS, TT and
