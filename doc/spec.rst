@@ -511,15 +511,30 @@ free clock.
 ``lq_axi`` is small and runs on ``cfg_clk`` without a gate.
 
 The tree builder builds only the trees below the gates, below ``cfg_clk`` and
-below one ``BUFx12`` that drives the 110 ungated ``core_clk`` registers. The
+below the regional buffers of the sparse groups. The 110 ungated
+``core_clk`` registers sit all over the core; they are split by region, the
+six regions of the branch buffers below, each under a ``BUFx12`` at the
+centre of its registers (``clk_free_buf_N``) that hangs on the trunk like a
+gate. A gate with under 200 registers spread over more than 150 um of
+half-perimeter (the pointer gate and the squash tag gate) drives a
+``BUFx12`` beside it, which drives one ``BUFx12`` for each region at the
+centre of that region's registers (``clk_region_*``), and the gate takes
+the trunk's root net rather than a branch, because of that added level.
+Under one buffer for all ungated registers, the tree builder ran a
+level-one net 196 um to 25 leaf buffers, and the registers at its far
+ends came 41 ps after the near ones at SS (run 18): the retire response
+registers on the north edge lay 37.2 ps after the mean over all
+registers, over the 30 ps port budget, and the squash tag registers
+31.6 ps. The
 trunk above them is drawn by the flow. A root ``BUFx12`` under the ``core_clk``
 pin drives six ``BUFx12`` branch buffers at a quarter and three quarters of the
 core height and at a sixth, a half and five sixths of its width, and every gate
-hangs on the nearest branch. The tree builder's own trunk reached the gates
+except the sparse ones hangs on the nearest branch. The tree builder's own trunk reached the gates
 between 204 and 367 ps at SS through a root buffer at the centre of the core
 (run 8), and left the means of the gated branches 84 ps apart. Each gate's
-registers then form a group, and ``BUFx2`` delay cells are put in front of
-every gate whose group is earlier than the latest group's mean at SS. They are
+registers, and the registers of each regional buffer, then form a group,
+and ``BUFx2`` delay cells are put in front of every gate or regional buffer
+whose group is earlier than the latest group's mean at SS. They are
 added a few at a time and legalized before the groups are timed again, until
 each mean lies within about 10 ps of the target. Each SRAM clock pin aims
 10 ps ahead of the target, and no later than 5 ps after the earliest register

@@ -2,10 +2,11 @@
 # clock_balance.tcl  Delay cells that level the gated clock branches
 # ============================================================================
 
-# Each gate's registers (the ungated ones behind clk_free_buf) form a group,
-# and each SRAM clock pin one of its own. Groups earlier than the latest
-# group's mean at SS get BUFx2 delay cells in front of their gate, a few at
-# a time, until every mean lies within about 10 ps of the target. An SRAM
+# Each gate's registers form a group, as do the registers below each
+# regional buffer (clk_free_buf_N for the ungated registers, clk_region_*
+# below a sparse gate), and each SRAM clock pin one of its own. Groups
+# earlier than the latest group's mean at SS get BUFx2 delay cells in front
+# of their gate or regional buffer, a few at a time, until every mean lies within about 10 ps of the target. An SRAM
 # clock aims 10 ps ahead of the target, and no later than 5 ps after the
 # earliest register that launches into its port, because a macro clocked
 # after the registers that feed it eats into its 50 ps hold (the
@@ -34,8 +35,10 @@ proc clock_balance::group_head {pin} {
     if {[string match ICG* [get_property $cell ref_name]]} {
       return [get_full_name $cell]/CLK
     }
-    if {[get_full_name $cell] eq "clk_free_buf"} {
-      return clk_free_buf/A
+    if {[string match clk_free_buf_* [get_full_name $cell]]
+        || ([string match clk_region_* [get_full_name $cell]]
+            && ![string match clk_region_root_* [get_full_name $cell]])} {
+      return [get_full_name $cell]/A
     }
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
   }
@@ -80,7 +83,7 @@ proc balance_clock_groups {parasitics stage sram_pins} {
     }
     set head [clock_balance::group_head $pin]
     if {$head eq ""} {
-      error "[get_full_name $pin] has no gate or clk_free_buf above it"
+      error "[get_full_name $pin] has no gate or regional buffer above it"
     }
     dict lappend group_pins $head $pin
     dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin

@@ -150,35 +150,147 @@ detailed_placement
 global_connect
 
 # ----------------------------------------------------------------------------
+# Clock regions
+# ----------------------------------------------------------------------------
+# The trunk below hangs every gate on the nearest of six branch points
+# spread over the core. The same six points cut the core into regions for
+# the sparse groups of clock sinks.
+set branch_points {0.17 0.75 0.5 0.75 0.83 0.75 0.17 0.25 0.5 0.25 0.83 0.25}
+set region_points {}
+foreach {fx fy} $branch_points {
+  lappend region_points [list [expr {round([$core xMin] + $fx * ([$core xMax] - [$core xMin]))}] \
+                              [expr {round([$core yMin] + $fy * ([$core yMax] - [$core yMin]))}]]
+}
+
+proc nearest_region {x y} {
+  global region_points
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach point $region_points {
+    lassign $point px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Moves the given clock pins, by region, onto nets of their own, each
+# driven by a BUFx12 at the centre of its pins and fed from source_net.
+# Returns the new nets.
+proc split_by_region {iterms source_net prefix} {
+  global block db
+  set by_region {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend by_region [nearest_region $x $y] [list $x $y $iterm]
+  }
+  set nets {}
+  foreach region [lsort -integer [dict keys $by_region]] {
+    set members [dict get $by_region $region]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] ${prefix}_buf_$region]
+    set net    [odb::dbNet_create $block ${prefix}_$region]
+    $net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend nets $net
+  }
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
 # Ungated registers
 # ----------------------------------------------------------------------------
-# The registers of core_clk without a gate move to a net of their own, so
-# that the tree builder builds only the trees below the gates and below this
-# buffer. The trunk above them is built after the trees (see below).
-set port_net    [[$block findBTerm core_clk] getNet]
-set free_buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clk_free_buf]
-set free_net    [odb::dbNet_create $block clk_free]
-$free_net setSigType CLOCK
-set free_x 0
-set free_y 0
+# The registers of core_clk without a gate sit all over the core (110 in
+# run 18). Under one buffer, the tree builder gave them one tree whose
+# level-one net ran 196 um to 25 leaf buffers, and the far leaves came 41
+# ps after the near ones at SS: the retire response registers on the north
+# edge reached 37.2 ps after the mean over all registers, over the 30 ps
+# port budget. They are therefore split by region, each region under a
+# buffer of its own (clk_free_buf_N) that hangs on the trunk like a gate,
+# and the tree builder builds a small tree below each.
+set port_net  [[$block findBTerm core_clk] getNet]
 set free_pins {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     lappend free_pins $iterm
   }
 }
-foreach iterm $free_pins {
-  $iterm disconnect
-  $iterm connect $free_net
-  lassign [[$iterm getInst] getLocation] x y
-  incr free_x $x
-  incr free_y $y
+set free_nets [split_by_region $free_pins $port_net clk_free]
+puts "cts: [llength $free_pins] ungated core_clk sinks on [llength $free_nets] regional nets"
+
+# ----------------------------------------------------------------------------
+# Sparse gated groups
+# ----------------------------------------------------------------------------
+# A gate with under 200 registers spread over a box of more than 150 um
+# half-perimeter got the same long level-one net (the squash tag gate: 153
+# registers over 167 by 29 um, its registers 42 ps apart after routing).
+# Its registers are split by region in the same way, below a BUFx12 beside
+# the gate (clk_region_root_*), and each regional buffer (clk_region_*)
+# forms a latency group of its own, so that the balance pads the near
+# regions to the far ones.
+set sparse_limit_sinks 200
+set sparse_limit_span  [expr {150 * $micron}]
+set region_nets {}
+set sparse_gates {}
+foreach gate $gates {
+  if {[gate_kind [$gate getName]] eq "sram"} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] >= $sparse_limit_sinks || $span <= $sparse_limit_span} {
+    continue
+  }
+  set base   [string map {.u_icg "" . _ [ "" ] ""} [$gate getName]]
+  set root   [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clk_region_root_$base]
+  set root_net [odb::dbNet_create $block clk_region_root_net_$base]
+  $root_net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  [$root findITerm A] connect $gated_net
+  [$root findITerm Y] connect $root_net
+  $root setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
+  $root setPlacementStatus PLACED
+  foreach iterm $sinks {
+    $iterm connect $root_net
+  }
+  set nets [split_by_region $sinks $root_net clk_region_$base]
+  lappend region_nets {*}$nets
+  lappend sparse_gates [$gate getName]
+  puts [format "cts: sparse gate %s, %d registers over %.0f um, %d regions" [$gate getName] \
+          [llength $sinks] [expr {double($span) / $micron}] [llength $nets]]
 }
-[$free_buffer findITerm A] connect $port_net
-[$free_buffer findITerm Y] connect $free_net
-$free_buffer setLocation [expr {$free_x / [llength $free_pins]}] [expr {$free_y / [llength $free_pins]}]
-$free_buffer setPlacementStatus PLACED
-puts "cts: [llength $free_pins] ungated core_clk sinks on clk_free"
+detailed_placement
+global_connect
 
 # ----------------------------------------------------------------------------
 # Trees below the gates
@@ -187,9 +299,12 @@ puts "cts: [llength $free_pins] ungated core_clk sinks on clk_free"
 # repair after the tree can stop with ODB-0445 on the rule's nets. Only the
 # listed nets get a tree. The SRAM gates drive their macro through the
 # buffer placed above and need none.
-set tree_nets [list [$free_net getName] cfg_clk]
+set tree_nets [list cfg_clk]
+foreach net [concat $free_nets $region_nets] {
+  lappend tree_nets [$net getName]
+}
 foreach gate $gates {
-  if {[gate_kind [$gate getName]] ne "sram"} {
+  if {[gate_kind [$gate getName]] ne "sram" && [$gate getName] ni $sparse_gates} {
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
   }
 }
@@ -382,7 +497,7 @@ puts "cts: [llength $split] clock nets split for slew"
 # SS (run 8), through a root buffer at the core's centre and delay buffers,
 # and left the gated branches 84 ps apart. The trunk is therefore drawn here:
 # a root buffer under the clock pin drives six branch buffers spread over
-# the core, and each gate, SRAM gate and clk_free_buf hangs on the nearest
+# the core, and each gate, SRAM gate and clk_free_buf_N hangs on the nearest
 # branch. The branches are then padded to one latency below.
 set clock_root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clk_trunk_root]
 set root_net   [odb::dbNet_create $block clk_trunk]
@@ -393,7 +508,7 @@ $clock_root setLocation $pin_x [expr {[$core yMax] - round(0.27 * $micron)}]
 $clock_root setPlacementStatus PLACED
 
 set branches {}
-foreach {fx fy} {0.17 0.75 0.5 0.75 0.83 0.75 0.17 0.25 0.5 0.25 0.83 0.25} {
+foreach {fx fy} $branch_points {
   set index [llength $branches]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clk_branch_buf_$index]
   set net    [odb::dbNet_create $block clk_branch_$index]
@@ -414,6 +529,16 @@ foreach iterm [$port_net getITerms] {
   }
 }
 foreach iterm $trunk_loads {
+  # A sparse gate in the root row drives a buffer level more than the
+  # others (its regional buffers), and takes the trunk's root net instead
+  # of a branch. On run 18's placement its regions then came 291 to 302 ps
+  # at SS before the balance, among the gates' 282 to 365 ps, against 376
+  # to 409 ps on a branch.
+  if {[[$iterm getInst] getName] in $sparse_gates && [gate_kind [[$iterm getInst] getName]] eq "root"} {
+    $iterm disconnect
+    $iterm connect $root_net
+    continue
+  }
   lassign [[$iterm getInst] getLocation] x y
   set nearest ""
   foreach branch $branches {
