@@ -2,9 +2,10 @@
 
 The LEF abstract and the three Liberty timing models of `hanover_lq` in this
 folder are generated files. `flow/views.tcl` wrote them, by `make views`, from
-the final database of run 18 at commit 83029a9 (`runs/signoff_04_release.rst`,
-section 5). The LEF is equal to the byte to release 1.0's (run 14), and the
-Liberty models differ from it by the new clock tree and ECO. They
+the final database of run 19 at commit 44bfd05 (`runs/signoff_05_regional_clock.rst`).
+The LEF is equal to the byte to release 1.0's (run 14), and the
+Liberty models differ from release 1.0's by the regional clock tree and
+the ECO. Release 1.0's models are those at commit 0d8d089. They
 are not edited by hand. The sign-off configuration lists them under
 `[[rebuilt]]`, so that every sign-off run holds them to the views that it has
 just built, and a change to the layout or timing must renew them here.
