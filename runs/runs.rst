@@ -32,6 +32,7 @@ Run     Netlist                          Stage     WNS (ps)    TNS (ps)       Ho
 14      69,835 cells, frozen RTL         sign-off  +10.8       0              +0.1   0        0     10,646       ``signoff_04_release.rst``
 16      69,835 cells, frozen RTL         routing   \-          \-             \-     0        0     \-           ``signoff_04_release.rst``
 18      69,835 cells, frozen RTL         sign-off  +11.3       0              +5.2   0        0     10,640       ``signoff_04_release.rst``
+19      69,835 cells, frozen RTL         sign-off  +10.8       0              +5.3   0        0     10,677       ``signoff_05_regional_clock.rst``
 ======= ================================ ========= =========== ============== ====== ======== ===== ============ ==================================
 
 Runs 1 to 4 are at 96 entries, runs 5 to 7 at 64. Run 6 is the RTL of
@@ -51,7 +52,11 @@ reached routing; its ECO stage stopped on the router's DRT-1231 and the
 run ended with the machine, so it has no sign-off figures. Run 17 (commit
 5afb45b) was stopped by hand in detailed routing. Run 18 is commit 83029a9
 from a clean clone, restarted once at the same commit; its own figures are
-in section 5 of its record.
+in section 5 of its record. Run 19 is commit 44bfd05 (the sparse clock
+groups split by region) from a clean clone in one uninterrupted make
+command at 14 threads; its sign-off failed on rebuilt alone, because the
+committed views were run 18's, and its own figures are in section 3 of
+its record.
 For runs 7 and 8 the WNS, TNS and hold are sign-off's (extracted, SS and
 FF), the overflow is global routing's, DRC counts the router's markers and
 the deck's judged markers, and the area is the standard-cell area at
@@ -84,6 +89,7 @@ Run Clock tree Global routing ECO         Final Delay cells Note
 12  4,718      5,297          4           5,301 269         ECO on, SIGNOFF PASS
 14  4,718      5,297          4           5,301 269         run 12 repeated, release 1.0
 18  4,683      5,187          34          5,221 248         ECO margin 5 ps, SRAM clock aim
+19  4,638      5,550          10          5,560 391         regional clock groups
 === ========== ============== =========== ===== =========== ========================================
 
 The clock tree stages of runs 7 and 8 logged 56 and 2,792 inserted hold

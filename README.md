@@ -24,19 +24,32 @@ the SRAM clock lateness at SS is 20.6 ps against the specification's
 20 ps. The record is `runs/signoff_04_release.rst`; run 12's causes and
 fixes are in `runs/signoff_03_balanced_clock.rst`.
 
-The flow at later commits aims each SRAM clock at its own launching
-registers, buffers every hold endpoint under 5 ps in the ECO, and routes
-the ECO in a fresh session for each attempt. Run 18 built it from a clean
-clone at commit 83029a9. Its `make signoff` passed 28 checks and failed
-one, rebuilt, because the committed Liberty models were still the
-release's. With run 18's models and `runs/signoff.csv` committed, the
-sign-off command with `--release` on run 18's build, from a clean clone at
-commit 0b31bc2, gave SIGNOFF PASS with 30 checks. Run 18 meets the SRAM clock budget (0.0 ps
-at SS) and holds 5.2 ps at FF, but its north port registers lie 37.2 ps
-from their mean at SS against the specification's 30 ps, so it is not
-released. Its make command was stopped once by mistake, four minutes into
-global routing, and given again at the same commit. Record:
-`runs/signoff_04_release.rst`, section 5.
+The flow after the release aims each SRAM clock at its own launching
+registers, buffers every hold endpoint under 5 ps in the ECO, routes the
+ECO in a fresh session for each attempt, and, from commit 44bfd05, splits
+the sparse clock groups (the 110 ungated registers, and the pointer and
+squash tag gates' registers) by region, each region a balance group of its
+own. Run 19 built commit 44bfd05 from a clean clone in one uninterrupted
+`make THREADS=14 SIGNOFF_FLAGS=--record signoff`. Its sign-off passed 28
+checks and failed one, rebuilt, because the committed Liberty models were
+still run 18's; its models and `runs/signoff.csv` were then committed
+(f7e39e4, b400074), and the sign-off command with `--release` on run 19's
+build, from a clean clone at b400074, gave SIGNOFF PASS with 30 checks
+(rebuilt 4 of 4, record 26 of 26). Run 19 meets the SRAM
+clock budget (0.0 ps) and brings the west port registers from 28.7 to
+20.4 ps, but its north port registers lie 31.1 ps from their mean at SS,
+over the specification's 30 ps by 1.1 ps, so it is not released either.
+Record: `runs/signoff_05_regional_clock.rst`.
+
+The cause of that last 1.1 ps was found after run 19: global routing's
+balance routed each round's changed clock nets with the incremental
+router, which ran them partly on M2 and M3, and the sparse regions came
+20 to 33 ps later than aimed. The latest commits route each round in full
+and put the delay cells that all regions of a sparse gate need in front
+of the gate. These two changes were judged at global routing only (north
+17.0 ps, west 22.5 ps at SS on global-route parasitics on run 19's tree,
+with setup -1.7 ps at the pointer gate's enable after that stage's
+repair); no run has built them through sign-off yet.
 
 Since run 8 the flow draws its own clock trunk, balances the gated branches
 to one latency at the clock tree and again on the global routes, lets the
@@ -46,12 +59,12 @@ stage on extracted parasitics, which `make signoff` runs by default.
 ## Targets and results
 
 The table gives each target against the release run's measurement and
-against run 18's. The release figures come from run 14 at commit 0d8d089
-(equal to run 12's), run 18's from its final database at commit 83029a9
-(the flow of the latest commit), each judged by `signoff` and by the
+against run 19's. The release figures come from run 14 at commit 0d8d089
+(equal to run 12's), run 19's from its final database at commit 44bfd05
+(the flow before the two changes of the latest commits), each judged by `signoff` and by the
 project's own checks on the same final database.
 
-| Target | Limit | Release 1.0 (run 14) | Run 18 | Source |
+| Target | Limit | Release 1.0 (run 14) | Run 19 | Source |
 |---|---|---|---|---|
 | Sustained allocations per 1000 cycles | at least 4000 | 4000 | 4000 | signoff bench, `+test=workload` |
 | Sustained completions per 1000 cycles | at least 2000 | 2000 | 2000 | signoff bench, `+test=workload` |
@@ -60,17 +73,17 @@ project's own checks on the same final database.
 | Snoop to flush request, no contention | at most 6 cycles | 5 | 5 | signoff bench, `+test=latency` |
 | One-cycle search of every entry | every entry, one cycle | by design; checked by the bench's reference model | the same | `+test=random` and directed runs |
 | Setup, func, SS, placed | WNS no worse than -55 ps | +14.0 ps | +14.0 ps | `make place`, flow report |
-| Setup, both modes, SS, signed off | met | func +10.8 ps, shift +557.7 ps | func +11.3 ps, shift +550.4 ps | signoff slack |
-| Hold, both modes, FF, signed off | met | +0.1 ps (a scan input), output hold +2.7 ps | +5.2 ps (a scan input), output hold +12.3 ps | signoff slack |
-| Clock at port registers | within 5% of the period of the mean | 27.1 ps against 55.6 ps | 36.4 ps against 55.6 ps | signoff clocks |
-| Clock pin slew at TT | at most 60 ps | 30.8 ps | 30.4 ps | signoff clocks |
-| Port registers and SRAM clocks, specification's own budgets | port registers within 30 ps of the mean, SRAM clocks at most 20 ps later than their source registers | north 27.2 ps and west 17.9 ps at SS (16.9 and 14.6 ps at FF); SRAM 20.6 ps at SS (**miss by 0.6 ps**) and 5.1 ps at FF | north 37.2 ps (**miss by 7.2 ps**) and west 28.7 ps at SS (23.2 and 18.6 ps at FF); SRAM 0.0 ps at SS and 3.5 ps at FF | `make measure-clocks` |
-| SLVT share of cells | at most 25% | 1.53% of logic cells | 1.68% of logic cells | `make measure-cells` |
+| Setup, both modes, SS, signed off | met | func +10.8 ps, shift +557.7 ps | func +10.8 ps, shift +569.2 ps | signoff slack |
+| Hold, both modes, FF, signed off | met | +0.1 ps (a scan input), output hold +2.7 ps | +5.3 ps (a scan input), output hold +8.5 ps | signoff slack |
+| Clock at port registers | within 5% of the period of the mean | 27.1 ps against 55.6 ps | 30.9 ps against 55.6 ps | signoff clocks |
+| Clock pin slew at TT | at most 60 ps | 30.8 ps | 29.4 ps | signoff clocks |
+| Port registers and SRAM clocks, specification's own budgets | port registers within 30 ps of the mean, SRAM clocks at most 20 ps later than their source registers | north 27.2 ps and west 17.9 ps at SS (16.9 and 14.6 ps at FF); SRAM 20.6 ps at SS (**miss by 0.6 ps**) and 5.1 ps at FF | north 31.1 ps (**miss by 1.1 ps**) and west 20.4 ps at SS (28.0 and 18.6 ps at FF); SRAM 0.0 ps at SS and at FF | `make measure-clocks` |
+| SLVT share of cells | at most 25% | 1.53% of logic cells | 1.88% of logic cells | `make measure-cells` |
 | Static IR drop at the power virus | at most 2.4% (3% at 1.25 times) | VDD 1.95%, VSS 2.09% | VDD 1.95%, VSS 2.09% | signoff ir, `runs/hanover_lq_ir.png` |
-| Idle standard-cell power | at most 15% of the sustained run | 6.16% (idle 1.68 mW, sustained 27.3 mW, at TT with extracted parasitics) | 6.11% (idle 1.67 mW, sustained 27.3 mW) | `make measure-power` on the final netlist, `+test=idle` and `+test=workload` activity |
-| Power at the power virus | none | 76.4 mW (TT) | 76.3 mW (TT) | signoff power |
-| Cell count | about 50,000 planned | 69,835 synthesized, 80,656 logic cells final | 80,569 logic cells final | signoff size, `make measure-cells` |
-| Utilization | 46% at the start | 45.7% at the start, 50.3% final | 50.3% final | `make measure-cells` |
+| Idle standard-cell power | at most 15% of the sustained run | 6.16% (idle 1.68 mW, sustained 27.3 mW, at TT with extracted parasitics) | 5.99% (idle 1.64 mW, sustained 27.3 mW) | `make measure-power` on the final netlist, `+test=idle` and `+test=workload` activity |
+| Power at the power virus | none | 76.4 mW (TT) | 76.4 mW (TT) | signoff power |
+| Cell count | about 50,000 planned | 69,835 synthesized, 80,656 logic cells final | 81,054 logic cells final | signoff size, `make measure-cells` |
+| Utilization | 46% at the start | 45.7% at the start, 50.3% final | 50.4% final | `make measure-cells` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | 99.6% of lines, 99.5% of branches | signoff coverage |
 | Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | signoff mutants |
 | DRC, LVS, routing | clean | pass (DRC on 52 of 260 windows) | pass (DRC on 52 of 260 windows) | signoff drc, lvs, routing |
@@ -79,7 +92,7 @@ project's own checks on the same final database.
 | Four-state reset simulation | no control output unknown | pass | pass | `make reset-sim` on the final netlist |
 
 The routed picture above and the IR map `runs/hanover_lq_ir.png` are run
-18's; its worst drops equal the release's to the hundredth of a percent.
+19's; its worst drops equal the release's to the hundredth of a percent.
 
 In the release, clock insertion at SS averages 393 ps at the north port registers and 404 ps
 at the west ones for core_clk, and 174 ps for cfg_clk, and 97.5% of the
@@ -127,29 +140,38 @@ Closed at release 1.0:
 - The LEF and Liberty views in `views/`, held by sign-off's rebuilt check
   (4 of 4 items in run 14 at the release commit), and `runs/signoff.csv`,
   recorded by run 12 and equal in run 14. Both were renewed from run 18
-  after the release.
+  and then from run 19 after the release.
 
 Open:
 
-- The specification's clock budgets, each missed by one of the two flows:
-  the release misses the SRAM clock lateness at SS (20.6 ps against 20 ps,
-  bank 1's PC SRAM write clock; its balance aims each SRAM clock 10 ps
-  ahead of the mean over all registers), and the later flow (run 18) meets
-  it but leaves the north port registers 37.2 ps from their mean at SS
-  against 30 ps (signoff's worst port register is
-  `retire_resp_valid[2]_reg`, 36.4 ps after the mean). The cause of the
-  north offset in run 18 has not been traced yet.
-- Hold at FF has 0.1 ps of margin in the release, on a scan input; run 18
-  has 5.2 ps.
-- One uninterrupted `make signoff` of the later flow at a commit whose
-  committed views are its own: run 18 was restarted once and its views
-  were committed after it.
-- Hold buffers: 5,301 in the release's final database (5,221 in run 18's),
-  most on scan shift paths and on the input ports, whose 0 ps minimum input
-  delay counts from the mean clock arrival (`runs/runs.rst`, section 3).
+- The specification's clock budgets, each missed by one flow: the release
+  misses the SRAM clock lateness at SS (20.6 ps against 20 ps, bank 1's PC
+  SRAM write clock), run 18 the north port registers (37.2 ps against
+  30 ps) and run 19, with the regional clock groups, the north port
+  registers by 1.1 ps (31.1 ps; the squash tag copies below one region of
+  the squash tag gate). The cause of run 19's miss is traced (global
+  routing's balance routed changed clock nets on M2 and M3), and the fix
+  at the latest commits is judged at global routing only.
+- The enable of the pointer gate: the sparse gates take the clock from the
+  trunk's root net, and the enable lost about 130 ps of slack before repair
+  (run 19: -279.0 ps, closed by the repairs to +18.3 ps after the tree and
+  by the ECO at sign-off). The latest commits give part of it back by
+  delay cells in front of the gate; with the full routes of the balance
+  the global-route stage ended at -1.7 ps there on run 19's tree, which
+  the ECO has to close.
+- Hold at FF has 0.1 ps of margin in the release, on a scan input; run 19
+  has 5.3 ps.
+- One uninterrupted `make signoff` of a later flow at a commit whose
+  committed views are its own: run 19 ran uninterrupted, but its views
+  were committed after it, and the latest commits change the flow again.
+- Hold buffers: 5,301 in the release's final database, 5,560 in run 19's
+  (5,550 from the tree and global-routing stages, 363 more after global
+  routing than run 18), most on scan shift paths and on the input ports,
+  whose 0 ps minimum input delay counts from the mean clock arrival
+  (`runs/runs.rst`, section 3).
 - The integration notes (`doc/integration.rst`) carry the release's
   figures, except two driver allowances measured on run 8. The views
-  committed at later commits are run 18's; release 1.0's are those at
+  committed at later commits are run 19's; release 1.0's are those at
   commit 0d8d089.
 
 ## Building
@@ -168,7 +190,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make synth` | synthesis (`NUM_ENTRIES=N` for another size) |
 | `make place` | floorplan, scan-flop swap, power grid and placement |
 | `make stitch` | scan chains stitched by location |
-| `make cts grt route` | clock tree, global route with repair, local supply straps and detailed route (`THREADS=8` was used for runs 12 and 14, which then repeat exactly) |
+| `make cts grt route` | clock tree, global route with repair, local supply straps and detailed route (`THREADS=8` was used for runs 12 and 14, which then repeat exactly, and `THREADS=14` for run 19) |
 | `make eco` | threshold-voltage swaps and hold buffers on the routed database with extracted parasitics; on by default (`ECO=0` skips it) |
 | `make final gds views` | fill, final database, netlist, SPEF and SDC, the GDS, and the hand-off views in `build/hanover_lq/views/` (`doc/integration.rst`); the LEF and Liberty models are also committed in `views/` |
 | `make signoff` | everything above, the sign-off command, and the own checks: scan shift, reset simulation, SLVT share and utilization, clock arrivals, idle power ratio, IR picture, timing model against flat timing (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
@@ -176,7 +198,8 @@ from `$FLOW_HOME/platforms/asap7`.
 
 Results go to `build/`, which may be a link to a cache folder. A stage is
 redone when the content of its inputs changes. Run 14 took 3 h 14 min
-from a clean clone at eight threads. In run 12 the stages from synthesis
+from a clean clone at eight threads; run 19 took 4 h 5 min at 14 threads
+on a machine whose 2.0 GHz cores take about 1.7 times as long per stage. In run 12 the stages from synthesis
 to routing took about 1.7 hours, most of it in
 detailed routing (45 minutes, 15.6 GB), global routing with repair (29
 minutes) and the clock tree (24 minutes). The ECO took 23 minutes (17.8 GB),
