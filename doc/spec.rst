@@ -547,6 +547,13 @@ about 190 delay cells and gave 35.5 ps of skew at SS over all registers,
 against 77.7 ps with the tree builder's trunk. Global routing balances the
 groups again on its routes before its repairs, because the routed clock nets
 moved the group means by 0 to 37 ps in run 9 and spread them over 62 ps.
+Each of its rounds routes the design again in full: routed incrementally,
+the clock nets that a round had changed ran partly on M2 and M3, below the
+clock layers (M4 to M7), and came up to 33 ps later than the round had aimed
+(run 19). The delay cells that every region of a sparse gate needs stand in
+front of the gate rather than in front of each region, so that the gate,
+which takes the clock early from the root net, gives its enable that time
+back.
 
 Each SRAM gate drives its macro's clock pin through a ``BUFx8`` beside it. Once
 the tree is built, a register that the tree builder left on a net of an upper

@@ -145,6 +145,7 @@ proc balance_clock_groups {parasitics stage sram_pins} {
     set added_cells {}
 
     set inserts {}
+    set shared  {}
     set sram_late -1e9
     dict for {head value} $latency {
       if {[dict exists $sram_heads $head]} {
@@ -164,6 +165,38 @@ proc balance_clock_groups {parasitics stage sram_pins} {
         dict set inserts $head $count
       }
     }
+    # A sparse gate's regions share the gate, which takes the trunk's root
+    # net and so sees the clock early: the delay cells that all of its
+    # regions need go in front of the gate instead, so that its enable gets
+    # the time back. On run 18's placement, with the regional tree, the tree
+    # stage's balance and a global route, this took the pointer gate's
+    # clock from 56 to 168 ps at SS and its enable's slack before repair
+    # from -292.7 to -192.2 ps.
+    set children {}
+    dict for {head value} $latency {
+      if {[string match clk_region_* $head]} {
+        dict lappend children [clock_balance::group_head [get_pins $head]] $head
+      }
+    }
+    dict for {gate heads} $children {
+      if {$gate eq ""} continue
+      set common 1000000
+      foreach head $heads {
+        set common [expr {[dict exists $inserts $head] ? min($common, [dict get $inserts $head]) : 0}]
+      }
+      if {$common > 0} {
+        foreach head $heads {
+          set left [expr {[dict get $inserts $head] - $common}]
+          if {$left > 0} {
+            dict set inserts $head $left
+          } else {
+            dict unset inserts $head
+          }
+        }
+        dict set inserts $gate $common
+        dict set shared $gate $heads
+      }
+    }
     set values [dict values $latency]
     lappend lines [format "round %2d  target %6.1f  groups %6.1f to %6.1f  SRAM lateness %5.1f  delay cells added %3d" \
                      $round $target [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $sram_late \
@@ -171,10 +204,6 @@ proc balance_clock_groups {parasitics stage sram_pins} {
     puts "$stage: [lindex $lines end]"
     if {[dict size $inserts] == 0} {
       break
-    }
-
-    if {$parasitics eq "global_routing"} {
-      global_route -start_incremental
     }
 
     # insert_buffer legalizes each cell it places, and crashed (SIGFPE in
@@ -189,7 +218,13 @@ proc balance_clock_groups {parasitics stage sram_pins} {
           -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
           -buffer_name clk_delay_${stage}_$cells -net_name clk_delay_${stage}_net_$cells
       }
-      dict set added_cells $head $count
+      if {[dict exists $shared $head]} {
+        foreach region [dict get $shared $head] {
+          dict incr added_cells $region $count
+        }
+      } else {
+        dict incr added_cells $head $count
+      }
     }
 
     # The delay cells of the gates in the root row are legalized before they
@@ -201,8 +236,14 @@ proc balance_clock_groups {parasitics stage sram_pins} {
         $net setSigType CLOCK
       }
     }
+    # On global routes the nets are routed again in full. The incremental
+    # router put the nets that a round had changed on M2 and M3, below the
+    # clock layers (M4 to M7): in run 19 the sparse gates' nets to their
+    # regions ran 107 and 111 um on M2 and M3, and those regions came 20 to
+    # 39 ps after the mean. A full route on run 19's database took them
+    # back to 7 and 8 um and their regions 20 to 33 ps earlier.
     if {$parasitics eq "global_routing"} {
-      global_route -end_incremental
+      global_route
     }
   }
   set ::clock_balance::latency $latency
