@@ -46,10 +46,11 @@ balance routed each round's changed clock nets with the incremental
 router, which ran them partly on M2 and M3, and the sparse regions came
 20 to 33 ps later than aimed. The latest commits route each round in full
 and put the delay cells that all regions of a sparse gate need in front
-of the gate. These two changes were judged at global routing only (north
-17.0 ps, west 22.5 ps at SS on global-route parasitics on run 19's tree,
-with setup -1.7 ps at the pointer gate's enable after that stage's
-repair); no run has built them through sign-off yet.
+of the gate. The first was judged with the whole global-route stage on
+run 19's tree (north 17.0 ps, west 22.5 ps at SS on global-route
+parasitics, with setup -1.7 ps at the pointer gate's enable after that
+stage's repair), the second at the tree stage's balance and one global
+route; no run has built them together through sign-off yet.
 
 Since run 8 the flow draws its own clock trunk, balances the gated branches
 to one latency at the clock tree and again on the global routes, lets the
