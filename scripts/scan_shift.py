@@ -22,6 +22,8 @@ HALF_PERIOD     = 5
 HELD_HIGH       = ("core_rst_n", "cfg_rst_n", "scan_en", "test_mode")
 CLOCKS          = ("core_clk", "cfg_clk")
 REPORTED_ERRORS = 3
+SEQUENTIAL      = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
+FLOP_DELAY_NS   = "0.01"
 
 
 class Failure(Exception):
@@ -89,6 +91,40 @@ def prepare_netlist(source, target):
     text = re.sub(r"\b(\w+)_ASAP7_75t_(?:L|SL)\b", r"\1_ASAP7_75t_R", text)
     target.write_text(text)
     return ports, instances
+
+
+# The kit's flip-flops switch their output with no delay, like every other
+# cell model, so a simulation without delays orders a clock edge and the data
+# that it launches only by the simulator's event queue. Run 20's final
+# netlist failed 7 of 16 chains that way: the shared delay cells in front of
+# the pointer gate put its registers 15 cells below the clock root against
+# 9 to 11 for their neighbours in a chain, and those chains came back wrong
+# from one flop onwards. The same netlist passed every chain with the flops'
+# outputs 10 ps after their clock. The copy of
+# the sequential models in the work folder therefore gives each flip-flop's
+# output buffer that delay, so that the whole clock tree, which has none,
+# settles before any register changes. Latches and clock gates keep no
+# delay. Shift timing itself is the sign-off's, in the shift mode at every
+# corner.
+
+def delay_flops(source, target):
+    text = source.read_text()
+    delayed, modules = [], 0
+    output = []
+    module = None
+    for line in text.splitlines(keepends=True):
+        if match := re.match(r"module\s+(\w+)", line):
+            module = match.group(1)
+            if re.match(r"(DFF|SDF)\w+_ASAP7_75t_R$", module):
+                modules += 1
+        elif module and re.match(r"(DFF|SDF)", module) and re.fullmatch(r"\s*buf \((QN?), int_fwire_IQN?\);\s*", line):
+            line = line.replace("buf (", f"buf #{FLOP_DELAY_NS} (", 1)
+            delayed.append(module)
+        output.append(line)
+    if modules == 0 or sorted(delayed) != sorted(set(delayed)) or len(delayed) != modules:
+        raise Failure(f"{source}: {len(delayed)} flip-flop outputs delayed in {modules} flip-flop models")
+    target.write_text("".join(output))
+    return modules
 
 
 def verilog_name(name):
@@ -307,6 +343,8 @@ def main():
         (work / stale).unlink(missing_ok=True)
 
     # Inputs
+    sources[CELL_FILES.index(SEQUENTIAL)] = work / SEQUENTIAL
+    delay_flops(cell_dir / SEQUENTIAL, work / SEQUENTIAL)
     chains = read_chains(arguments.chains)
     ports, instances = prepare_netlist(arguments.netlist, work / "netlist.v")
     port_widths = {name: width for _, name, width in ports}
