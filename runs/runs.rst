@@ -33,6 +33,7 @@ Run     Netlist                          Stage     WNS (ps)    TNS (ps)       Ho
 16      69,835 cells, frozen RTL         routing   \-          \-             \-     0        0     \-           ``signoff_04_release.rst``
 18      69,835 cells, frozen RTL         sign-off  +11.3       0              +5.2   0        0     10,640       ``signoff_04_release.rst``
 19      69,835 cells, frozen RTL         sign-off  +10.8       0              +5.3   0        0     10,677       ``signoff_05_regional_clock.rst``
+20      69,835 cells, frozen RTL         sign-off  +10.4       0              +4.2   0        0     10,714       ``signoff_06_full_route_balance.rst``
 ======= ================================ ========= =========== ============== ====== ======== ===== ============ ==================================
 
 Runs 1 to 4 are at 96 entries, runs 5 to 7 at 64. Run 6 is the RTL of
@@ -56,7 +57,11 @@ in section 5 of its record. Run 19 is commit 44bfd05 (the sparse clock
 groups split by region) from a clean clone in one uninterrupted make
 command at 14 threads; its sign-off failed on rebuilt alone, because the
 committed views were run 18's, and its own figures are in section 3 of
-its record.
+its record. Run 20 is commit bf4cc86 (full global routes in the balance,
+shared delay cells in front of the sparse gates) from a clean clone in
+one uninterrupted make command at 14 threads; its sign-off failed rebuilt
+alone, for the same reason, and its scan shift failed on the script of
+its commit (section 4 of its record).
 For runs 7 and 8 the WNS, TNS and hold are sign-off's (extracted, SS and
 FF), the overflow is global routing's, DRC counts the router's markers and
 the deck's judged markers, and the area is the standard-cell area at
@@ -90,6 +95,7 @@ Run Clock tree Global routing ECO         Final Delay cells Note
 14  4,718      5,297          4           5,301 269         run 12 repeated, release 1.0
 18  4,683      5,187          34          5,221 248         ECO margin 5 ps, SRAM clock aim
 19  4,638      5,550          10          5,560 391         regional clock groups
+20  4,548      6,041          13          6,054 367         full global routes in the balance
 === ========== ============== =========== ===== =========== ========================================
 
 The clock tree stages of runs 7 and 8 logged 56 and 2,792 inserted hold

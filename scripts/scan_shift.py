@@ -96,11 +96,13 @@ def prepare_netlist(source, target):
 # The kit's flip-flops switch their output with no delay, like every other
 # cell model, so a simulation without delays orders a clock edge and the data
 # that it launches only by the simulator's event queue. Run 20's final
-# netlist failed 7 of 16 chains that way: the shared delay cells in front of
-# the pointer gate put its registers 15 cells below the clock root against
-# 9 to 11 for their neighbours in a chain, and those chains came back wrong
-# from one flop onwards. The same netlist passed every chain with the flops'
-# outputs 10 ps after their clock. The copy of
+# netlist failed 7 of 16 chains, each from one flop onwards, where chain
+# neighbours sit at different depths of the clock tree: in chain 3 a flop
+# 10 cells below the clock root takes its scan input from a pointer gate
+# register 15 cells below it (behind the shared delay cells in front of that
+# gate), in chain 1 a load-port register (9 cells) from a snoop register
+# (11). The same netlist passed every chain with the flops' outputs 10 ps
+# after their clock. The copy of
 # the sequential models in the work folder therefore gives each flip-flop's
 # output buffer that delay, so that the whole clock tree, which has none,
 # settles before any register changes. Latches and clock gates keep no

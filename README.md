@@ -44,13 +44,24 @@ Record: `runs/signoff_05_regional_clock.rst`.
 The cause of that last 1.1 ps was found after run 19: global routing's
 balance routed each round's changed clock nets with the incremental
 router, which ran them partly on M2 and M3, and the sparse regions came
-20 to 33 ps later than aimed. The latest commits route each round in full
-and put the delay cells that all regions of a sparse gate need in front
-of the gate. The first was judged with the whole global-route stage on
-run 19's tree (north 17.0 ps, west 22.5 ps at SS on global-route
-parasitics, with setup -1.7 ps at the pointer gate's enable after that
-stage's repair), the second at the tree stage's balance and one global
-route; no run has built them together through sign-off yet.
+20 to 33 ps later than aimed. Commit ddda89d routes each round in full
+and puts the delay cells that all regions of a sparse gate need in front
+of the gate. Run 20 built these changes at commit bf4cc86 from a clean
+clone in one uninterrupted `make THREADS=14 SIGNOFF_FLAGS=--record
+signoff` (3 h 38 min). It meets every clock budget of the specification:
+north port registers 25.4 ps and west 25.1 ps from the mean at SS, SRAM
+clocks 5.9 ps (SS) and 10.0 ps (FF) after their launching registers.
+Its sign-off passed 28 checks and failed rebuilt alone, as run 19's did,
+and its scan shift simulation failed 7 of 16 chains: the simulation had
+no delays, so a clock edge and the data that it launches were ordered
+only by the simulator's events, and chains broke where neighbours sit at
+different depths of the clock tree. From commit 34ee665 the simulation gives
+the flip-flop models a 10 ps output delay, and run 20's final netlist
+passes all 16 chains. With run 20's views, `runs/signoff.csv` and
+pictures committed (35eadde, 536c6b8), the sign-off command with
+`--release` on run 20's build from a clean clone at 536c6b8 gave
+SIGNOFF PASS with 30 checks
+(rebuilt 4 of 4, record 26 of 26). Record: `runs/signoff_06_full_route_balance.rst`.
 
 Since run 8 the flow draws its own clock trunk, balances the gated branches
 to one latency at the clock tree and again on the global routes, lets the
@@ -60,12 +71,13 @@ stage on extracted parasitics, which `make signoff` runs by default.
 ## Targets and results
 
 The table gives each target against the release run's measurement and
-against run 19's. The release figures come from run 14 at commit 0d8d089
-(equal to run 12's), run 19's from its final database at commit 44bfd05
-(the flow before the two changes of the latest commits), each judged by `signoff` and by the
-project's own checks on the same final database.
+against run 20's. The release figures come from run 14 at commit 0d8d089
+(equal to run 12's), run 20's from its final database at commit bf4cc86
+(the flow of the latest commits), each judged by `signoff` and by the
+project's own checks on the same final database; run 20's scan shift
+figure is from the script of commit 34ee665.
 
-| Target | Limit | Release 1.0 (run 14) | Run 19 | Source |
+| Target | Limit | Release 1.0 (run 14) | Run 20 | Source |
 |---|---|---|---|---|
 | Sustained allocations per 1000 cycles | at least 4000 | 4000 | 4000 | signoff bench, `+test=workload` |
 | Sustained completions per 1000 cycles | at least 2000 | 2000 | 2000 | signoff bench, `+test=workload` |
@@ -74,26 +86,26 @@ project's own checks on the same final database.
 | Snoop to flush request, no contention | at most 6 cycles | 5 | 5 | signoff bench, `+test=latency` |
 | One-cycle search of every entry | every entry, one cycle | by design; checked by the bench's reference model | the same | `+test=random` and directed runs |
 | Setup, func, SS, placed | WNS no worse than -55 ps | +14.0 ps | +14.0 ps | `make place`, flow report |
-| Setup, both modes, SS, signed off | met | func +10.8 ps, shift +557.7 ps | func +10.8 ps, shift +569.2 ps | signoff slack |
-| Hold, both modes, FF, signed off | met | +0.1 ps (a scan input), output hold +2.7 ps | +5.3 ps (a scan input), output hold +8.5 ps | signoff slack |
-| Clock at port registers | within 5% of the period of the mean | 27.1 ps against 55.6 ps | 30.9 ps against 55.6 ps | signoff clocks |
-| Clock pin slew at TT | at most 60 ps | 30.8 ps | 29.4 ps | signoff clocks |
-| Port registers and SRAM clocks, specification's own budgets | port registers within 30 ps of the mean, SRAM clocks at most 20 ps later than their source registers | north 27.2 ps and west 17.9 ps at SS (16.9 and 14.6 ps at FF); SRAM 20.6 ps at SS (**miss by 0.6 ps**) and 5.1 ps at FF | north 31.1 ps (**miss by 1.1 ps**) and west 20.4 ps at SS (28.0 and 18.6 ps at FF); SRAM 0.0 ps at SS and at FF | `make measure-clocks` |
-| SLVT share of cells | at most 25% | 1.53% of logic cells | 1.88% of logic cells | `make measure-cells` |
-| Static IR drop at the power virus | at most 2.4% (3% at 1.25 times) | VDD 1.95%, VSS 2.09% | VDD 1.95%, VSS 2.09% | signoff ir, `runs/hanover_lq_ir.png` |
-| Idle standard-cell power | at most 15% of the sustained run | 6.16% (idle 1.68 mW, sustained 27.3 mW, at TT with extracted parasitics) | 5.99% (idle 1.64 mW, sustained 27.3 mW) | `make measure-power` on the final netlist, `+test=idle` and `+test=workload` activity |
-| Power at the power virus | none | 76.4 mW (TT) | 76.4 mW (TT) | signoff power |
-| Cell count | about 50,000 planned | 69,835 synthesized, 80,656 logic cells final | 81,054 logic cells final | signoff size, `make measure-cells` |
-| Utilization | 46% at the start | 45.7% at the start, 50.3% final | 50.4% final | `make measure-cells` |
+| Setup, both modes, SS, signed off | met | func +10.8 ps, shift +557.7 ps | func +10.4 ps, shift +598.4 ps | signoff slack |
+| Hold, both modes, FF, signed off | met | +0.1 ps (a scan input), output hold +2.7 ps | +4.9 ps (an input port), output hold +4.2 ps | signoff slack |
+| Clock at port registers | within 5% of the period of the mean | 27.1 ps against 55.6 ps | 24.3 ps (SS), 27.7 ps (FF) against 55.6 ps | signoff clocks |
+| Clock pin slew at TT | at most 60 ps | 30.8 ps | 27.3 ps | signoff clocks |
+| Port registers and SRAM clocks, specification's own budgets | port registers within 30 ps of the mean, SRAM clocks at most 20 ps later than their source registers | north 27.2 ps and west 17.9 ps at SS (16.9 and 14.6 ps at FF); SRAM 20.6 ps at SS (**miss by 0.6 ps**) and 5.1 ps at FF | north 25.4 ps and west 25.1 ps at SS (19.2 and 24.3 ps at FF); SRAM 5.9 ps at SS and 10.0 ps at FF | `make measure-clocks` |
+| SLVT share of cells | at most 25% | 1.53% of logic cells | 1.83% of logic cells | `make measure-cells` |
+| Static IR drop at the power virus | at most 2.4% (3% at 1.25 times) | VDD 1.95%, VSS 2.09% | VDD 1.96%, VSS 2.11% | signoff ir, `runs/hanover_lq_ir.png` |
+| Idle standard-cell power | at most 15% of the sustained run | 6.16% (idle 1.68 mW, sustained 27.3 mW, at TT with extracted parasitics) | 6.06% (idle 1.67 mW, sustained 27.6 mW) | `make measure-power` on the final netlist, `+test=idle` and `+test=workload` activity |
+| Power at the power virus | none | 76.4 mW (TT) | 76.8 mW (TT) | signoff power |
+| Cell count | about 50,000 planned | 69,835 synthesized, 80,656 logic cells final | 81,534 logic cells final | signoff size, `make measure-cells` |
+| Utilization | 46% at the start | 45.7% at the start, 50.3% final | 50.6% final | `make measure-cells` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | 99.6% of lines, 99.5% of branches | signoff coverage |
 | Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | signoff mutants |
 | DRC, LVS, routing | clean | pass (DRC on 52 of 260 windows) | pass (DRC on 52 of 260 windows) | signoff drc, lvs, routing |
 | Gate-level simulation | every run passes | 24 of 24 | 24 of 24 | signoff gatesim |
-| Scan shift, every chain | pattern returned | pass, 16 chains, 8,271 flops | pass, 16 chains, 8,271 flops | `make scan-shift` on the final netlist |
+| Scan shift, every chain | pattern returned | pass, 16 chains, 8,271 flops | pass, 16 chains, 8,271 flops, with the script of 34ee665 (the make target's run at bf4cc86 failed 7 chains on the zero-delay script) | `make scan-shift` on the final netlist |
 | Four-state reset simulation | no control output unknown | pass | pass | `make reset-sim` on the final netlist |
 
 The routed picture above and the IR map `runs/hanover_lq_ir.png` are run
-19's; its worst drops equal the release's to the hundredth of a percent.
+20's; its worst drops are within 0.02 points of the release's.
 
 In the release, clock insertion at SS averages 393 ps at the north port registers and 404 ps
 at the west ones for core_clk, and 174 ps for cfg_clk, and 97.5% of the
@@ -140,39 +152,40 @@ Closed at release 1.0:
   17.9 ps at SS against 30 ps).
 - The LEF and Liberty views in `views/`, held by sign-off's rebuilt check
   (4 of 4 items in run 14 at the release commit), and `runs/signoff.csv`,
-  recorded by run 12 and equal in run 14. Both were renewed from run 18
-  and then from run 19 after the release.
+  recorded by run 12 and equal in run 14. Both were renewed from runs 18,
+  19 and 20 after the release.
 
 Open:
 
-- The specification's clock budgets, each missed by one flow: the release
-  misses the SRAM clock lateness at SS (20.6 ps against 20 ps, bank 1's PC
-  SRAM write clock), run 18 the north port registers (37.2 ps against
-  30 ps) and run 19, with the regional clock groups, the north port
-  registers by 1.1 ps (31.1 ps; the squash tag copies below one region of
-  the squash tag gate). The cause of run 19's miss is traced (global
-  routing's balance routed changed clock nets on M2 and M3), and the fix
-  at the latest commits is judged at global routing only.
-- The enable of the pointer gate: the sparse gates take the clock from the
-  trunk's root net, and the enable lost about 130 ps of slack before repair
-  (run 19: -279.0 ps, closed by the repairs to +18.3 ps after the tree and
-  by the ECO at sign-off). The latest commits give part of it back by
-  delay cells in front of the gate; with the full routes of the balance
-  the global-route stage ended at -1.7 ps there on run 19's tree, which
-  the ECO has to close.
-- Hold at FF has 0.1 ps of margin in the release, on a scan input; run 19
-  has 5.3 ps.
-- One uninterrupted `make signoff` of a later flow at a commit whose
-  committed views are its own: run 19 ran uninterrupted, but its views
-  were committed after it, and the latest commits change the flow again.
-- Hold buffers: 5,301 in the release's final database, 5,560 in run 19's
-  (5,550 from the tree and global-routing stages, 363 more after global
-  routing than run 18), most on scan shift paths and on the input ports,
-  whose 0 ps minimum input delay counts from the mean clock arrival
-  (`runs/runs.rst`, section 3).
+- One uninterrupted `make signoff` of the flow after the release that
+  ends in SIGNOFF PASS with every own check passing. Run 20 ran
+  uninterrupted and meets every figure, but at its commit (bf4cc86) the
+  committed views were run 19's (rebuilt failed) and the scan shift
+  simulation had no delays (7 of 16 chains failed, section 4 of its
+  record). At 536c6b8 the views, `runs/signoff.csv` and the script are in
+  place with no flow change, so a run there at 14 threads should repeat
+  run 20; no such run has been recorded yet.
+- The specification's clock budgets in the release: the SRAM clock
+  lateness at SS is 20.6 ps against 20 ps (bank 1's PC SRAM write clock).
+  Runs 18 and 19 missed the north port registers (37.2 and 31.1 ps); run
+  20 meets every budget (section 4 of its record).
+- Hold at FF has 0.1 ps of margin in the release, on a scan input; run 20
+  has 4.9 ps on an input port and 4.2 ps of output hold.
+- Global routing's balance: with full routes in every round the group
+  means still move by up to 30 ps between rounds, and the balance, which
+  only adds delay, leaves them from 395.8 to 437.8 ps around a target of
+  406.7 ps in run 20. The global-route stage then inserted 1,493 hold
+  buffers (run 19: 426); run 20's final database holds 6,054 (release
+  5,301), most on scan shift paths and on the input ports, whose 0 ps
+  minimum input delay counts from the mean clock arrival (`runs/runs.rst`,
+  section 3).
+- The enable of the pointer gate, which takes the clock from the trunk's
+  root net: -169.2 ps before the tree stage's repair in run 20 (run 19:
+  -279.0 ps), met after it (+22.6 ps) and at sign-off. It rests on the
+  repairs.
 - The integration notes (`doc/integration.rst`) carry the release's
   figures, except two driver allowances measured on run 8. The views
-  committed at later commits are run 19's; release 1.0's are those at
+  committed at later commits are run 20's; release 1.0's are those at
   commit 0d8d089.
 
 ## Building
@@ -191,7 +204,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make synth` | synthesis (`NUM_ENTRIES=N` for another size) |
 | `make place` | floorplan, scan-flop swap, power grid and placement |
 | `make stitch` | scan chains stitched by location |
-| `make cts grt route` | clock tree, global route with repair, local supply straps and detailed route (`THREADS=8` was used for runs 12 and 14, which then repeat exactly, and `THREADS=14` for run 19) |
+| `make cts grt route` | clock tree, global route with repair, local supply straps and detailed route (`THREADS=8` was used for runs 12 and 14, which then repeat exactly, and `THREADS=14` for runs 19 and 20) |
 | `make eco` | threshold-voltage swaps and hold buffers on the routed database with extracted parasitics; on by default (`ECO=0` skips it) |
 | `make final gds views` | fill, final database, netlist, SPEF and SDC, the GDS, and the hand-off views in `build/hanover_lq/views/` (`doc/integration.rst`); the LEF and Liberty models are also committed in `views/` |
 | `make signoff` | everything above, the sign-off command, and the own checks: scan shift, reset simulation, SLVT share and utilization, clock arrivals, idle power ratio, IR picture, timing model against flat timing (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
@@ -199,8 +212,9 @@ from `$FLOW_HOME/platforms/asap7`.
 
 Results go to `build/`, which may be a link to a cache folder. A stage is
 redone when the content of its inputs changes. Run 14 took 3 h 14 min
-from a clean clone at eight threads; run 19 took 4 h 5 min at 14 threads
-on a machine whose 2.0 GHz cores take about 1.7 times as long per stage. In run 12 the stages from synthesis
+from a clean clone at eight threads; run 19 took 4 h 5 min and run 20 3 h 38 min at
+14 threads on a machine whose 2.0 GHz cores take about 1.7 times as long
+per stage. In run 12 the stages from synthesis
 to routing took about 1.7 hours, most of it in
 detailed routing (45 minutes, 15.6 GB), global routing with repair (29
 minutes) and the clock tree (24 minutes). The ECO took 23 minutes (17.8 GB),
