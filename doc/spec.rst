@@ -553,7 +553,12 @@ clock layers (M4 to M7), and came up to 33 ps later than the round had aimed
 (run 19). The delay cells that every region of a sparse gate needs stand in
 front of the gate rather than in front of each region, so that the gate,
 which takes the clock early from the root net, gives its enable that time
-back.
+back: before the tree stage's repair its slack was -279.0 ps in run 19 and
+-169.2 ps in run 20. In run 20 the full routes still moved the group means
+by up to 30 ps from round to round, and because the balance only adds
+delay, the groups ended from 395.8 to 437.8 ps around a target of
+406.7 ps; on the final database the north and west port registers lay
+25.4 and 25.1 ps from the mean at SS, inside the 30 ps budget.
 
 Each SRAM gate drives its macro's clock pin through a ``BUFx8`` beside it. Once
 the tree is built, a register that the tree builder left on a net of an upper
