@@ -199,7 +199,7 @@ from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what is missing, then runs `make ci` (10 minutes from a clean clone at commit ddda89d with an empty HOME, 6 passed, 0 failed; later commits change only documents) |
+| `bash .ci/run` | the test command: installs what is missing, then runs `make ci` (12 minutes from a clean clone at commit a5828bc with an empty HOME, 6 passed, 0 failed; later commits change only documents) |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks, the model tests, the flow through placement, the early sign-off check and the floorplan check |
 | `make synth` | synthesis (`NUM_ENTRIES=N` for another size) |
 | `make place` | floorplan, scan-flop swap, power grid and placement |
