@@ -22,7 +22,7 @@ lappend lef_files $platform_dir/lef/fakeregfile_32x46.lef
 # Corners
 # ----------------------------------------------------------------------------
 # ss is the setup corner (0.63 V, 100 C) and ff the hold corner (0.77 V,
-# 25 C). Stages up to placement judge setup and repair slew only, so they
+# 0 C). Stages up to placement judge setup and repair slew only, so they
 # load ss alone and time twice as fast. A caller that sets flow_corner loads
 # that corner alone, as the timing views need.
 set all_corners {ss SS ff FF}

@@ -85,7 +85,8 @@ module lq_axi (
   // Transfer state
   // ==========================================================================
   // A read and a write accepted at the same edge are both held, and the read
-  // is handed over first.
+  // is handed over first. The write is handed over while the read response
+  // waits, because reg_quiet must not wait for RREADY or BREADY.
   logic        address_held;
   logic        data_held;
   logic [11:0] write_address;
@@ -97,7 +98,7 @@ module lq_axi (
   logic launch_write;
   logic response_due;
 
-  assign handshake_idle = ~reg_request & ~acknowledge_seen & ~bvalid_held & ~rvalid_held;
+  assign handshake_idle = ~reg_request & ~acknowledge_seen;
   assign write_complete = (address_held | address_accept) & (data_held | data_accept);
   assign launch_write   = write_complete & handshake_idle & ~read_accept;
   assign response_due   = reg_request & acknowledge_seen;
