@@ -34,6 +34,7 @@ Run     Netlist                          Stage     WNS (ps)    TNS (ps)       Ho
 18      69,835 cells, frozen RTL         sign-off  +11.3       0              +5.2   0        0     10,640       ``signoff_04_release.rst``
 19      69,835 cells, frozen RTL         sign-off  +10.8       0              +5.3   0        0     10,677       ``signoff_05_regional_clock.rst``
 20      69,835 cells, frozen RTL         sign-off  +10.4       0              +4.2   0        0     10,714       ``signoff_06_full_route_balance.rst``
+21      69,835 cells, frozen RTL         sign-off  +10.4       0              +4.2   0        0     10,714       ``signoff_06_full_route_balance.rst``
 ======= ================================ ========= =========== ============== ====== ======== ===== ============ ==================================
 
 Runs 1 to 4 are at 96 entries, runs 5 to 7 at 64. Run 6 is the RTL of
@@ -61,7 +62,10 @@ its record. Run 20 is commit bf4cc86 (full global routes in the balance,
 shared delay cells in front of the sparse gates) from a clean clone in
 one uninterrupted make command at 14 threads; its sign-off failed rebuilt
 alone, for the same reason, and its scan shift failed on the script of
-its commit (section 4 of its record).
+its commit (section 4 of its record). Run 21 is commit 536c6b8 (run 20's
+views and figures committed, no flow change) from a clean clone in one
+uninterrupted make command at 14 threads: it repeated run 20 and ended in
+SIGNOFF PASS with every own check passing (section 7 of the same record).
 For runs 7 and 8 the WNS, TNS and hold are sign-off's (extracted, SS and
 FF), the overflow is global routing's, DRC counts the router's markers and
 the deck's judged markers, and the area is the standard-cell area at
@@ -96,6 +100,7 @@ Run Clock tree Global routing ECO         Final Delay cells Note
 18  4,683      5,187          34          5,221 248         ECO margin 5 ps, SRAM clock aim
 19  4,638      5,550          10          5,560 391         regional clock groups
 20  4,548      6,041          13          6,054 367         full global routes in the balance
+21  4,548      6,041          13          6,054 367         run 20 repeated, SIGNOFF PASS
 === ========== ============== =========== ===== =========== ========================================
 
 The clock tree stages of runs 7 and 8 logged 56 and 2,792 inserted hold
