@@ -311,8 +311,10 @@ Port                        Dir   Bits    Function
 READY is driven from a register, so the front end can take one read and
 one write at the same edge. A write takes its address and data in any order.
 The register bank serves one request at a time, and when a read and a write
-are both waiting, the read goes first. A response is held until it is
-accepted, and the response is always OKAY. Address bits 1:0 are ignored.
+are both waiting, the read goes first. No new transfer is taken while a
+transfer is open or a response waits, and while one half of a write is taken
+only its other half is. A response is held until it is accepted, and the
+response is always OKAY. Address bits 1:0 are ignored.
 
 4 Searches and violations
 =========================
