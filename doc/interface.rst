@@ -260,9 +260,10 @@ Port                        Dir   Bits    Function
 A completion sampled at edge C is taken when its entry is valid, is a load
 (not a fence), is not yet done, has the same ROB tag, and is not covered by a
 squash sampled at edge C. Otherwise it is dropped and counted in
-``STALE_COUNT``. A taken completion marks its entry done at edge C+1. A
-completion with a non-zero fault code marks the entry faulted. It neither
-searches nor is searched.
+``STALE_COUNT``. A load whose slot was sampled at edge A can complete from
+edge A+1. A taken completion marks its entry done at edge C+1. A completion
+with a non-zero fault code marks the entry faulted. It neither searches nor
+is searched.
 
 3.8 Snoop (west edge, core_clk)
 -------------------------------
