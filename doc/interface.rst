@@ -452,11 +452,12 @@ After ``cfg_rst_n`` rises, or after the queue takes inputs again, the AXI
 READY signals rise within five cfg_clk edges, and a transfer accepted at the
 first edge at which READY is high completes normally.
 
-``core_rst_n`` must stay low for at least 16 cfg_clk cycles, so that the
-register bank's reset, which waits for the AXI front end to stop accepting
-transfers, falls inside it. ``cfg_rst_n`` must stay low for at least four
-cycles of each clock. Two assertions of one reset must be at least 16
-cfg_clk cycles apart.
+Both clocks must run while a reset is low, and cfg_clk may stop while both
+resets are high and no AXI transfer or response is open. ``core_rst_n`` must
+stay low for at least 16 cfg_clk cycles, so that the register bank's reset,
+which waits for the AXI front end to stop accepting transfers, falls inside
+it. ``cfg_rst_n`` must stay low for at least four cycles of each clock. Two
+assertions of one reset must be at least 16 cfg_clk cycles apart.
 
 7 Registers
 ===========
