@@ -484,9 +484,10 @@ Counters are 32 bits wide and wrap. Writing any value to a counter (RW0C)
 clears it, and an event in the same cycle as the write is counted after the
 clear. In ``PARITY_STATUS`` a 1 written to a bit clears it, and an error
 in the same cycle wins. Write strobes are honoured on ``CTRL`` and ignored
-elsewhere. A search "marked an entry" when it found at least one entry
-meeting every condition of section 4, whether or not that entry was already
-violated.
+elsewhere. A ``CTRL`` write acts on every completion and snoop sampled after
+its write response. A search "marked an entry" when it found at least one
+entry meeting every condition of section 4, whether or not that entry was
+already violated.
 
 8 Parity
 ========
