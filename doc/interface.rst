@@ -236,7 +236,8 @@ A done load may still be violated and waiting for its flush, so the report
 is not a commit point: a violated older load flushes the reported entry
 with it. A
 report whose tag is covered by a squash that the queue samples at edge S is
-never sampled by the ROB after edge S.
+never sampled by the ROB after edge S. ``fence_valid`` is then low at edge
+S+1.
 
 3.7 Load pipes (west edge, core_clk)
 ------------------------------------
