@@ -409,7 +409,8 @@ Each bank's write queue holds six VA/fault words and drains one a cycle.
 ``ld_bank_ready[b]`` is high while bank b's queue holds at most one word
 after the edge, which leaves room for every completion that rule 1 still
 allows. Two completions for one bank at one edge therefore drop it for at
-least a cycle. It is low during reset.
+least a cycle. It is low during reset and is first sampled high at the
+fourth core_clk edge that sees ``core_rst_n`` high.
 
 5.2 ROB and rename
 ------------------
