@@ -139,8 +139,8 @@ edge at which each one registers its result are listed below.
 |        |               | of the entries masks them. Tail moved back to the oldest     |
 |        |               | covered entry.                                               |
 +--------+---------------+--------------------------------------------------------------+
-| Q2     | Q+2           | Freed entries and dropped slots added to the credit count.   |
-|        |               | Rename samples it at Q+3.                                    |
+| Q2     | Q+2           | Freed entries added to the credit count, which rename        |
+|        |               | samples at Q+3. Rename samples the dropped slots at Q+2.     |
 +--------+---------------+--------------------------------------------------------------+
 
 ``retire_safe_count``, the fence report and ``ld_bank_ready`` are computed
@@ -248,9 +248,9 @@ next cycle covers them like any other entry. Q1 moves the tail back to the
 first free entry after the head, which is the oldest covered entry. A squash
 that covers only the slots sampled at Q frees no entry, and the tail stays at
 the LQ id that the first dropped slot would have taken. Rename moves its own
-tail back to the same LQ id (Hanover-LQ interface, section 3.2). Q2 counts the
-freed entries and dropped slots into the credit count, which rename samples
-at Q+3.
+tail back to the same LQ id (Hanover-LQ interface, section 3.2). The dropped
+slots are registered at Q and reach the count that rename samples at Q+2. Q2
+counts the freed entries into the credit count, which rename samples at Q+3.
 
 Besides the squash register, the squash tag pins reach only the five tag
 compares of the flush and fence pipelines, which must act at Q itself. Each group of four
