@@ -388,8 +388,9 @@ Only synchronized signals and held data cross between the domains. The
 register handshake carries one request at a time. Its request and acknowledge
 pass through ``lq_sync``. The address and data are held from request to
 acknowledge and settle before the far side samples them, provided that their
-delay stays under one ``core_clk`` period, which is their maximum-delay
-constraint in both directions.
+delay stays within their maximum-delay constraints. The held direction,
+address, data and strobes are bounded at two ``core_clk`` periods (2222 ps)
+into ``core_clk``, and the read data at 1111 ps into ``cfg_clk``.
 
 READY is driven from a register in ``lq_axi``, and the front end can take a
 read and a write at the same edge. The register bank serves one request at
