@@ -35,10 +35,10 @@ measure-clocks:
 	  openroad -exit -no_init -threads $(THREADS) scripts/measure_clocks.tcl 2>&1 \
 	  | grep -v -E 'STA-(1111|1140|1212)' | tee $(MEASURE_DIR)/clocks.log
 
-# Idle against sustained standard-cell power at TT
+# Idle against sustained standard-cell power at SS, with TT for information
 measure-power: $(KIT)/kit.done
 	@mkdir -p $(MEASURE_DIR)
-	MACRO_LIB=$(MACRO_POWER_LIB) scripts/measure_power.sh $(MEASURE_DIR)/power $(MEASURE_NETLIST) \
+	MACRO_LIB=$(MACRO_POWER_LIB) THREADS=$(THREADS) scripts/measure_power.sh $(MEASURE_DIR)/power $(MEASURE_NETLIST) \
 	  $(MEASURE_ODB) $(MEASURE_SPEF) 2>&1 | tee $(MEASURE_DIR)/power.log
 
 # Picture of the drop map written by the sign-off IR check

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# measure_power.sh  Idle against sustained standard-cell power
+# measure_power.sh  Idle against sustained standard-cell power at SS
 # ============================================================================
 
 set -euo pipefail
@@ -13,6 +13,7 @@ netlist=$2
 database=${3:-}
 parasitics=${4:-}
 macro_lib=${MACRO_LIB:-build/kit/fakeregfile_32x46.lib}
+threads=${THREADS:-4}
 max_ratio_pct=15
 
 for file in "$netlist" design.json tb/fakeregfile_32x46.sv "$macro_lib" ${database:+"$database"} ${parasitics:+"$parasitics"}; do
@@ -80,7 +81,7 @@ verilator --cc --main --exe --timing --timescale 1ns/1ps --trace --trace-undersc
   --Mdir "$out/obj" --prefix Vbench --top-module hanover_lq_tb -o bench -Itb \
   $packages tb/fakeregfile_32x46.sv "$out"/cells/*.v "$netlist" $modules "$out/probe.sv" \
   > "$out/verilate.log" 2>&1 || { tail -20 "$out/verilate.log"; fail "verilator failed"; }
-make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/compile.log" 2>&1 \
+make -s -C "$out/obj" -f Vbench.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/compile.log" 2>&1 \
   || { tail -20 "$out/compile.log"; fail "compile failed"; }
 echo "bench built in $((SECONDS - start)) s"
 
@@ -118,14 +119,16 @@ wait $workload_job || fail "workload run failed"
 echo "runs and windows in $((SECONDS - start)) s"
 
 # ----------------------------------------------------------------------------
-# Power
+# Power at SS, with TT for information
 # ----------------------------------------------------------------------------
 
+# One session a run reports both corners from the same activity. The two
+# sessions run side by side and share the threads.
 start=$SECONDS
 declare -A power_job
 for run in idle workload; do
   VCD=$out/$run.vcd MACRO_LIB=$macro_lib NETLIST=$netlist IN_DB=$database SPEF=$parasitics \
-    openroad -exit -no_init -threads 4 scripts/measure_power.tcl > "$out/$run.power.log" 2>&1 &
+    openroad -exit -no_init -threads $(( (threads + 1) / 2 )) scripts/measure_power.tcl > "$out/$run.power.log" 2>&1 &
   power_job[$run]=$!
 done
 for run in idle workload; do
@@ -133,14 +136,48 @@ for run in idle workload; do
 done
 echo "power in $((SECONDS - start)) s"
 
-idle=$(awk '$1 == "FIGURE" && $2 == "cell_power_mw" {print $3}' "$out/idle.power.log")
-workload=$(awk '$1 == "FIGURE" && $2 == "cell_power_mw" {print $3}' "$out/workload.power.log")
-[ -n "$idle" ] && [ -n "$workload" ] || fail "no cell_power_mw in the power logs"
+# A missing, doubled or garbled figure fails the check instead of reading
+# as zero.
+declare -A figure
+for run in idle workload; do
+  for corner in ss tt; do
+    for name in cell_power_mw leakage_mw; do
+      value=$(awk -v name="${corner}_$name" '$1 == "FIGURE" && $2 == name {print $3}' "$out/$run.power.log")
+      [[ $value =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "${corner}_$name of test=$run missing or unparsed in $out/$run.power.log"
+      figure[$run.$corner.$name]=$value
+    done
+  done
+done
 
-awk -v idle="$idle" -v workload="$workload" -v limit=$max_ratio_pct 'BEGIN {
-  ratio = 100 * idle / workload
-  printf "FIGURE %-26s %10.4f\n", "idle_cell_power_mw", idle
-  printf "FIGURE %-26s %10.4f\n", "workload_cell_power_mw", workload
-  printf "FIGURE %-26s %10.2f  %s  (at most %d%%)\n", "idle_power_ratio_pct", ratio, ratio <= limit ? "PASS" : "FAIL", limit
-  exit ratio <= limit ? 0 : 1
-}'
+# ----------------------------------------------------------------------------
+# Ratio
+# ----------------------------------------------------------------------------
+
+corner_figures() {
+  local corner=$1
+  awk -v corner="$corner" -v limit=$max_ratio_pct \
+    -v idle="${figure[idle.$corner.cell_power_mw]}" -v workload="${figure[workload.$corner.cell_power_mw]}" \
+    -v idle_leakage="${figure[idle.$corner.leakage_mw]}" -v workload_leakage="${figure[workload.$corner.leakage_mw]}" 'BEGIN {
+    if (idle <= 0 || workload <= 0) {
+      printf "measure_power: no standard-cell power at %s (idle %s mW, workload %s mW)\n", corner, idle, workload
+      exit 1
+    }
+    label = corner == "ss" ? "SS" : "TT information, not judged"
+    ratio = 100 * idle / workload
+    printf "FIGURE %-30s %10.4f  %s\n", corner "_idle_cell_power_mw", idle, label
+    printf "FIGURE %-30s %10.4f  %s\n", corner "_workload_cell_power_mw", workload, label
+    printf "FIGURE %-30s %10.2f  %s\n", corner "_idle_leakage_share_pct", 100 * idle_leakage / idle, label
+    printf "FIGURE %-30s %10.2f  %s\n", corner "_workload_leakage_share_pct", 100 * workload_leakage / workload, label
+    if (corner != "ss") {
+      printf "FIGURE %-30s %10.2f  %s\n", corner "_idle_power_ratio_pct", ratio, label
+      exit 0
+    }
+    printf "FIGURE %-30s %10.2f  %s  (at most %d%% at SS)\n", corner "_idle_power_ratio_pct", ratio, ratio <= limit ? "PASS" : "FAIL", limit
+    exit ratio <= limit ? 0 : 1
+  }'
+}
+
+echo "TT (0.70 V, 25 C), information only"
+corner_figures tt || fail "TT figures failed"
+echo "SS (0.63 V, 100 C), judged against $max_ratio_pct%"
+corner_figures ss

@@ -1,5 +1,5 @@
 # ============================================================================
-# measure_power.tcl  Standard-cell power of one simulated run at TT
+# measure_power.tcl  Standard-cell power of one simulated run at SS and TT
 # ============================================================================
 
 foreach name {VCD MACRO_LIB} {
@@ -10,19 +10,26 @@ foreach name {VCD MACRO_LIB} {
 }
 
 # ----------------------------------------------------------------------------
-# Libraries at the power corner
+# Libraries at the power corners
 # ----------------------------------------------------------------------------
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-  foreach group {AO OA} { read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_TT_nldm_211120.lib.gz }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_TT_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_TT_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
-}
+# The target holds at SS (0.63 V, 100 C). TT (0.70 V, 25 C) is computed from
+# the same activity for information only.
+set corners {ss SS tt TT}
+define_corners {*}[dict keys $corners]
 
-# The register file view without its placeholder power
-read_liberty $::env(MACRO_LIB)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+dict for {corner pvt} $corners {
+  foreach vt {L R SL} {
+    foreach group {AO OA} { read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}VT_${pvt}_nldm_211120.lib.gz }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${pvt}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${pvt}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${pvt}_nldm_220123.lib
+  }
+
+  # The register file view without its placeholder power
+  read_liberty -corner $corner $::env(MACRO_LIB)
+}
 
 # ----------------------------------------------------------------------------
 # Design
@@ -47,12 +54,14 @@ read_sdc constraints/func.sdc
 if {[info exists clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
+
+# The kit has one set of extraction rules, so the SS file serves TT as well.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+  foreach corner [dict keys $corners] { read_spef -corner $corner $::env(SPEF) }
 }
 
 # ----------------------------------------------------------------------------
-# Activity and power
+# Activity
 # ----------------------------------------------------------------------------
 
 read_vcd -scope hanover_lq_tb/dut $::env(VCD)
@@ -74,30 +83,51 @@ if {![dict exists $counts vcd] || [dict get $counts vcd] < 0.95 * $pins} {
 }
 puts "activity of [dict get $counts vcd] of $pins pins from the run"
 
-set report [file rootname $::env(VCD)].power.rpt
-report_power -digits 5 > $report
-set handle [open $report]
-set text [read $handle]
-close $handle
-puts $text
+# ----------------------------------------------------------------------------
+# Power at each corner
+# ----------------------------------------------------------------------------
 
 # Macros carry no power in this view and pads do not exist, but both are
-# taken off so that the figure stays standard cells only.
-set total ""
-set macro ""
-set pad   ""
-foreach line [split $text "\n"] {
-  if {[regexp {^(Total|Macro|Pad)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage sum]} {
-    if {![string is double -strict $sum]} {
-      puts "measure_power: unparsed line: $line"
+# taken off so that the figures stay standard cells only.
+proc cell_power {corner report} {
+  report_power -scene $corner -digits 5 > $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  puts $text
+
+  set rows {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(Total|Macro|Pad)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage sum]} {
+      if {![string is double -strict $leakage] || ![string is double -strict $sum]} {
+        puts "measure_power: unparsed line at $corner: $line"
+        exit 1
+      }
+      dict set rows $group [list $leakage $sum]
+    }
+  }
+  foreach group {Total Macro Pad} {
+    if {![dict exists $rows $group]} {
+      puts "measure_power: no $group row in $report"
       exit 1
     }
-    set [string tolower $group] $sum
   }
-}
-if {$total eq "" || $macro eq "" || $pad eq ""} {
-  puts "measure_power: no Total, Macro or Pad row in $report"
-  exit 1
+
+  lassign [dict get $rows Total] leakage sum
+  foreach group {Macro Pad} {
+    lassign [dict get $rows $group] group_leakage group_sum
+    set leakage [expr {$leakage - $group_leakage}]
+    set sum [expr {$sum - $group_sum}]
+  }
+  # Tcl reads NaN as a double, which fails every comparison
+  if {!($sum > 0) || !($leakage >= 0)} {
+    puts "measure_power: no standard-cell power at $corner in $report"
+    exit 1
+  }
+  puts [format "FIGURE %-26s %10.4f" ${corner}_cell_power_mw [expr {1000.0 * $sum}]]
+  puts [format "FIGURE %-26s %10.4f" ${corner}_leakage_mw [expr {1000.0 * $leakage}]]
 }
 
-puts [format "FIGURE %-26s %10.4f" cell_power_mw [expr {1000.0 * ($total - $macro - $pad)}]]
+foreach corner [dict keys $corners] {
+  cell_power $corner [file rootname $::env(VCD)].$corner.power.rpt
+}
