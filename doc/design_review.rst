@@ -54,10 +54,15 @@ run that covers it. Where no run covers a finding, the table says so.
 |       | AR is accepted. The core side loses    |          | edges, a transfer already accepted     | phases of an AXI read and write, with a    |
 |       | the request and RVALID never rises,    |          | completes normally, and the register   | read waiting through the reset, and        |
 |       | and READY stays high long enough to    |          | bank is reset only after the front end | expects OKAY and the old or reset          |
-|       | accept a transfer into logic in reset. |          | has stopped accepting (Hanover-LQ      | ``CTRL``. ``+test=cfg_reset`` resets at    |
-|       |                                        |          | interface, section 6). The earlier     | four phases, then presents a read and a    |
-|       |                                        |          | fix, an SLVERR answer to the open      | write together in the first cycle after    |
-|       |                                        |          | transfer, was replaced under R2-4.     | the reset.                                 |
+|       | accept a transfer into logic in reset. |          | has stopped accepting (Hanover-LQ      | ``CTRL``. It also holds the responses of a |
+|       |                                        |          | interface, section 6). The earlier     | read and a write taken at one edge from 2  |
+|       |                                        |          | fix, an SLVERR answer to the open      | to 60 ``cfg_clk`` cycles into the reset    |
+|       |                                        |          | transfer, was replaced under R2-4.     | and expects ``CTRL`` at 3 and              |
+|       |                                        |          |                                        | ``STALE_COUNT`` to count only completions  |
+|       |                                        |          |                                        | after the restart. ``+test=cfg_reset``     |
+|       |                                        |          |                                        | resets at four phases, then presents a     |
+|       |                                        |          |                                        | read and a write together in the first     |
+|       |                                        |          |                                        | cycle after the reset.                     |
 +-------+----------------------------------------+----------+----------------------------------------+--------------------------------------------+
 | DR-6  | A squash frees entry 15 and a new load | high     | The pipes see the squash and present   | ``+test=squash`` presents a completion at  |
 |       | takes it. The fill of the squashed     |          | no completion for a covered load after | the squash edge of its load, then          |
@@ -138,9 +143,13 @@ run that covers it. Where no run covers a finding, the table says so.
 | R2-4  | Each reset asserted asynchronously     | high     | Both edges of each reset are           | ``+test=core_reset`` and                   |
 |       | into the synchronous logic of the      |          | synchronized into the other domain,    | ``+test=cfg_reset`` assert and release     |
 |       | other domain, which keeps running, and |          | and the reset of the register bank     | each reset near eight phases of the other  |
-|       | flops there could see it at different  |          | waits until the AXI front end has      | clock, with traffic after each. The reset  |
-|       | edges.                                 |          | stopped accepting transfers            | crossings are listed for the sign-off      |
-|       |                                        |          | (Hanover-LQ interface, section 6).     | crossings check.                           |
+|       | flops there could see it at different  |          | waits until the AXI front end has      | clock, with traffic after each.            |
+|       | edges.                                 |          | stopped accepting transfers            | ``+test=core_reset`` also expects the      |
+|       |                                        |          | (Hanover-LQ interface, section 6).     | register bank reset while RREADY and       |
+|       |                                        |          |                                        | BREADY are held low for up to 60           |
+|       |                                        |          |                                        | ``cfg_clk`` cycles. The reset crossings    |
+|       |                                        |          |                                        | are listed for the sign-off crossings      |
+|       |                                        |          |                                        | check.                                     |
 +-------+----------------------------------------+----------+----------------------------------------+--------------------------------------------+
 | R2-5  | The snoop of an invalidation of X      | high     | The L1 presents the snoop at an        | ``+test=random`` and ``+test=bankfull``.   |
 |       | arrives after the completion of an     |          | earlier edge than any completion whose | The L1 model of the testbench places each  |

@@ -60,6 +60,7 @@ module lq_axi_master (
   realtime     w_time;
   bit          aborted;
   bit          busy;
+  bit          responses_held;
 
   // Monitor
   int          errors;
@@ -112,6 +113,7 @@ module lq_axi_master (
     w_time                 = 0;
     aborted                = 1'b0;
     busy                   = 1'b0;
+    responses_held         = 1'b0;
     errors                 = 0;
     reported               = 0;
     posedge_time           = 0;
@@ -155,13 +157,13 @@ module lq_axi_master (
 
     axi_arvalid = ar_pending && ar_wait == 0;
     axi_araddr  = ar_address;
-    axi_rready  = r_open && r_hold == 0;
+    axi_rready  = r_open && r_hold == 0 && !responses_held;
     axi_awvalid = aw_pending && aw_wait == 0;
     axi_awaddr  = aw_address;
     axi_wvalid  = w_pending && w_wait == 0;
     axi_wdata   = w_data;
     axi_wstrb   = w_strobe;
-    axi_bready  = write_open() && !aw_pending && !w_pending && b_hold == 0;
+    axi_bready  = write_open() && !aw_pending && !w_pending && b_hold == 0 && !responses_held;
 
     #(half_period - 0.02);
     sample();
@@ -388,6 +390,14 @@ module lq_axi_master (
     read_resp  = aborted ? 2'b11 : r_resp;
     write_resp = aborted ? 2'b11 : b_resp;
     busy       = 1'b0;
+  endtask
+
+  // RREADY and BREADY stay low while responses_held is set. A test releases
+  // them at its own time, which need not be a falling edge.
+  task automatic release_responses();
+    responses_held = 1'b0;
+    axi_rready     = r_open && r_hold == 0;
+    axi_bready     = write_open() && !aw_pending && !w_pending && b_hold == 0;
   endtask
 
   function automatic bit idle();

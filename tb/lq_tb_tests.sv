@@ -14,6 +14,8 @@ module lq_tb_tests;
   localparam int IDLE_CYCLES     = 2000;
   localparam int RANDOM_CYCLES   = 15000;
   localparam int L1_CYCLES       = 10000;
+  localparam int STALE_BEFORE    = 10;
+  localparam int STALE_AFTER     = 50;
 
   localparam logic [41:0] LINE_A = 42'h0A0_0000_0A0A;
   localparam logic [41:0] LINE_B = 42'h0B0_0000_0B0B;
@@ -49,7 +51,8 @@ module lq_tb_tests;
   //   DR-2   retire (fences in entries of squashed faulting loads), parity
   //   DR-3   squash (a squash at each stage of the flush pipeline)
   //   DR-4   squash (squash with full allocation), every run (credits back)
-  //   DR-5   core_reset (core_rst_n at each phase of an AXI read and write)
+  //   DR-5   core_reset (core_rst_n at each phase of an AXI read and write,
+  //          and with read and write responses held through it)
   //   DR-6   squash (completion at the squash edge, wrong tag)
   //   DR-7   latency (same-line pairs, no flush, counters read back)
   //   DR-8   fence, workload (report lag bound)
@@ -1615,12 +1618,104 @@ module lq_tb_tests;
     end
   endtask
 
+  // Stale completions, one a cycle from edge at, on free entries of an
+  // empty queue
+  function automatic void stale_run(longint at, int count);
+    for (int k = 0; k < count; k++)
+      pipes.add_raw(at + k, k % 2, (3 * k + 1) % hanover_lq_tb.num_entries, 9'(9'h1C3 + k), LINE_D,
+                    44'h0, '0);
+  endfunction
+
+  task automatic expect_stale(string scenario, longint expected);
+    logic [31:0] data;
+    read_value(ADDR_STALE, data);
+    if (data != 32'(expected))
+      fail($sformatf("%s: STALE_COUNT reads %0d, expected %0d", scenario, data, expected));
+  endtask
+
+  // A read and a write taken at one edge, both responses held until hold
+  // cfg_clk cycles after core_rst_n falls. The bank must be reset whatever
+  // the hold, so CTRL reads 3 and STALE_COUNT counts only the completions
+  // after the restart.
+  task automatic core_reset_held_responses(real hold, real offset);
+    logic [31:0] data;
+    logic [31:0] ctrl;
+    logic [31:0] stale;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    longint      at;
+    string       scenario;
+
+    scenario = $sformatf("responses held %0.1f cfg_clk cycles into core_rst_n", hold);
+
+    // CTRL 1, STALE_COUNT 10
+    write_ctrl(32'h1, 4'hF);
+    clear_register(ADDR_STALE, 32'h0);
+    at = now() + 2;
+    stale_run(at, STALE_BEFORE);
+    wait_until(at + STALE_BEFORE + 12);
+    expect_stale({scenario, ", before the reset"}, STALE_BEFORE);
+
+    // Read of CONFIG and write of an unused address at one edge. Both are
+    // presented only once every READY is high, because a read that waits
+    // for READY keeps the write channels closed.
+    while (!(hanover_lq_tb.axi_arready && hanover_lq_tb.axi_awready && hanover_lq_tb.axi_wready))
+      @(posedge hanover_lq_tb.cfg_clk);
+    hanover_lq_tb.axi.responses_held = 1'b1;
+    fork
+      hanover_lq_tb.axi.read_and_write(ADDR_CONFIG, 12'h300, 32'h0, data, read_resp, write_resp);
+      begin
+        while (!hanover_lq_tb.axi.r_open)
+          @(posedge hanover_lq_tb.cfg_clk);
+        repeat (30) @(posedge hanover_lq_tb.cfg_clk);
+        #(offset);
+        hanover_lq_tb.clear_of_edges();
+        if (!hanover_lq_tb.axi_rvalid)
+          fail($sformatf("%s: no read response waiting at the reset", scenario));
+        hanover_lq_tb.core_rst_n = 1'b0;
+        fork
+          begin
+            #(hold * hanover_lq_tb.cfg_period);
+            hanover_lq_tb.clear_of_edges();
+            hanover_lq_tb.axi.release_responses();
+          end
+          begin
+            #(16.0 * hanover_lq_tb.cfg_period + 0.05);
+            hanover_lq_tb.clear_of_edges();
+            hanover_lq_tb.core_rst_n = 1'b1;
+            at = now() + 3;
+            stale_run(at, STALE_AFTER);
+          end
+        join
+      end
+    join
+
+    if (hanover_lq_tb.axi.aw_time != hanover_lq_tb.axi.ar_time
+        || hanover_lq_tb.axi.w_time != hanover_lq_tb.axi.ar_time)
+      fail($sformatf("%s: read taken at %0.3f ns, write address at %0.3f ns and data at %0.3f ns", scenario,
+                     hanover_lq_tb.axi.ar_time, hanover_lq_tb.axi.aw_time, hanover_lq_tb.axi.w_time));
+    if (read_resp != 2'b00 || write_resp != 2'b00 || data != 32'(hanover_lq_tb.num_entries))
+      fail($sformatf("%s: CONFIG read %08h (%02b), write answered %02b", scenario, data, read_resp, write_resp));
+
+    // CTRL and STALE_COUNT after the restart
+    wait_until(at + STALE_AFTER + 12);
+    if (hanover_lq_tb.live_edge != at)
+      fail($sformatf("%s: queue live at edge %0d, expected %0d", scenario, hanover_lq_tb.live_edge, at));
+    read_value(ADDR_CTRL, ctrl);
+    read_value(ADDR_STALE, stale);
+    if (ctrl != 32'h3 || stale != STALE_AFTER)
+      fail($sformatf("%s: CTRL reads %08h and STALE_COUNT %0d after the restart, expected 00000003 and %0d",
+                     scenario, ctrl, stale, STALE_AFTER));
+    reference.completion_check = ctrl[0];
+    reference.snoop_check      = ctrl[1];
+  endtask
+
   task automatic core_reset();
     logic [8:0]  first;
     logic [31:0] data;
     longint      at;
 
-    hanover_lq_tb.watchdog_ns = 30000.0;
+    hanover_lq_tb.watchdog_ns = 60000.0;
     phase_step = hanover_lq_tb.cfg_period / 8.0;
 
     // In traffic, then an allocation and a completion at the first edge that
@@ -1671,6 +1766,13 @@ module lq_tb_tests;
     reference.snoop_check      = 1'b1;
     write_ctrl(32'h2, 4'hF);
     read_check(ADDR_CTRL);
+    write_ctrl(32'h3, 4'hF);
+
+    // A read and a write taken together, their responses held from just
+    // inside the pulse to well after it
+    for (int step = 0; step <= 116; step++)
+      core_reset_held_responses(2.0 + 0.5 * real'(step), 0.09 + phase_step * real'((3 * step) % 8));
+    clear_register(ADDR_STALE, 32'h0);
     write_ctrl(32'h3, 4'hF);
 
     // Near every phase of cfg_clk, with a little traffic after each
