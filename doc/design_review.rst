@@ -59,7 +59,11 @@ run that covers it. Where no run covers a finding, the table says so.
 |       |                                        |          | fix, an SLVERR answer to the open      | to 60 ``cfg_clk`` cycles into the reset    |
 |       |                                        |          | transfer, was replaced under R2-4.     | and expects ``CTRL`` at 3 and              |
 |       |                                        |          |                                        | ``STALE_COUNT`` to count only completions  |
-|       |                                        |          |                                        | after the restart. ``+test=cfg_reset``     |
+|       |                                        |          |                                        | after the restart. The same is expected    |
+|       |                                        |          |                                        | when a read and a write are taken at the   |
+|       |                                        |          |                                        | last edge at which READY is high, with the |
+|       |                                        |          |                                        | pulse at its minimum length, at eight      |
+|       |                                        |          |                                        | phases of ``cfg_clk``. ``+test=cfg_reset`` |
 |       |                                        |          |                                        | resets at four phases, then presents a     |
 |       |                                        |          |                                        | read and a write together in the first     |
 |       |                                        |          |                                        | cycle after the reset.                     |

@@ -17,6 +17,11 @@ module lq_tb_tests;
   localparam int STALE_BEFORE    = 10;
   localparam int STALE_AFTER     = 50;
 
+  // Shortest core_rst_n pulse, in cfg_clk cycles. A read and a write taken at
+  // the last READY edge put the bank's reset up to 16.5 cycles after the
+  // fall, which a pulse of 15.5 still covers, and the rest is margin.
+  localparam int CORE_RESET_MIN_CYCLES = 20;
+
   localparam logic [41:0] LINE_A = 42'h0A0_0000_0A0A;
   localparam logic [41:0] LINE_B = 42'h0B0_0000_0B0B;
   localparam logic [41:0] LINE_C = 42'h0C0_0000_0C0C;
@@ -52,7 +57,8 @@ module lq_tb_tests;
   //   DR-3   squash (a squash at each stage of the flush pipeline)
   //   DR-4   squash (squash with full allocation), every run (credits back)
   //   DR-5   core_reset (core_rst_n at each phase of an AXI read and write,
-  //          and with read and write responses held through it)
+  //          with read and write responses held through it, and with a read
+  //          and a write taken at the last READY edge of a minimum pulse)
   //   DR-6   squash (completion at the squash edge, wrong tag)
   //   DR-7   latency (same-line pairs, no flush, counters read back)
   //   DR-8   fence, workload (report lag bound)
@@ -1518,9 +1524,9 @@ module lq_tb_tests;
     hanover_lq_tb.core_rst_n = 1'b0;
   endtask
 
-  // Low for 18 cfg_clk cycles, more than the 16 that the register bank needs
+  // Low for about two cfg_clk cycles more than the minimum
   task automatic release_core_reset(real offset);
-    repeat (18) @(posedge hanover_lq_tb.cfg_clk);
+    repeat (CORE_RESET_MIN_CYCLES + 2) @(posedge hanover_lq_tb.cfg_clk);
     #(offset);
     hanover_lq_tb.clear_of_edges();
     hanover_lq_tb.core_rst_n = 1'b1;
@@ -1633,28 +1639,57 @@ module lq_tb_tests;
       fail($sformatf("%s: STALE_COUNT reads %0d, expected %0d", scenario, data, expected));
   endtask
 
-  // A read and a write taken at one edge, both responses held until hold
-  // cfg_clk cycles after core_rst_n falls. The bank must be reset whatever
-  // the hold, so CTRL reads 3 and STALE_COUNT counts only the completions
-  // after the restart.
-  task automatic core_reset_held_responses(real hold, real offset);
-    logic [31:0] data;
-    logic [31:0] ctrl;
-    logic [31:0] stale;
-    logic [1:0]  read_resp;
-    logic [1:0]  write_resp;
-    longint      at;
-    string       scenario;
-
-    scenario = $sformatf("responses held %0.1f cfg_clk cycles into core_rst_n", hold);
-
-    // CTRL 1, STALE_COUNT 10
+  // CTRL 1, STALE_COUNT 10
+  task automatic registers_before_reset(string scenario);
+    longint at;
     write_ctrl(32'h1, 4'hF);
     clear_register(ADDR_STALE, 32'h0);
     at = now() + 2;
     stale_run(at, STALE_BEFORE);
     wait_until(at + STALE_BEFORE + 12);
     expect_stale({scenario, ", before the reset"}, STALE_BEFORE);
+  endtask
+
+  // Release after the minimum pulse, counted from the fall, and stale
+  // completions from the first edge that takes inputs
+  task automatic end_minimum_pulse(output longint at);
+    #(real'(CORE_RESET_MIN_CYCLES) * hanover_lq_tb.cfg_period + 0.05);
+    hanover_lq_tb.clear_of_edges();
+    hanover_lq_tb.core_rst_n = 1'b1;
+    at = now() + 3;
+    stale_run(at, STALE_AFTER);
+  endtask
+
+  // The bank was reset, so CTRL reads 3 and STALE_COUNT counts only the
+  // completions after the restart
+  task automatic expect_bank_reset(string scenario, longint at);
+    logic [31:0] ctrl;
+    logic [31:0] stale;
+    wait_until(at + STALE_AFTER + 12);
+    if (hanover_lq_tb.live_edge != at)
+      fail($sformatf("%s: queue live at edge %0d, expected %0d", scenario, hanover_lq_tb.live_edge, at));
+    read_value(ADDR_CTRL, ctrl);
+    read_value(ADDR_STALE, stale);
+    if (ctrl != 32'h3 || stale != STALE_AFTER)
+      fail($sformatf("%s: CTRL reads %08h and STALE_COUNT %0d after the restart, expected 00000003 and %0d",
+                     scenario, ctrl, stale, STALE_AFTER));
+    reference.completion_check = ctrl[0];
+    reference.snoop_check      = ctrl[1];
+  endtask
+
+  // A read and a write taken at one edge, both responses held until hold
+  // cfg_clk cycles after core_rst_n falls. The bank must be reset whatever
+  // the hold, so CTRL reads 3 and STALE_COUNT counts only the completions
+  // after the restart.
+  task automatic core_reset_held_responses(real hold, real offset);
+    logic [31:0] data;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    longint      at;
+    string       scenario;
+
+    scenario = $sformatf("responses held %0.1f cfg_clk cycles into core_rst_n", hold);
+    registers_before_reset(scenario);
 
     // Read of CONFIG and write of an unused address at one edge. Both are
     // presented only once every READY is high, because a read that waits
@@ -1679,13 +1714,7 @@ module lq_tb_tests;
             hanover_lq_tb.clear_of_edges();
             hanover_lq_tb.axi.release_responses();
           end
-          begin
-            #(16.0 * hanover_lq_tb.cfg_period + 0.05);
-            hanover_lq_tb.clear_of_edges();
-            hanover_lq_tb.core_rst_n = 1'b1;
-            at = now() + 3;
-            stale_run(at, STALE_AFTER);
-          end
+          end_minimum_pulse(at);
         join
       end
     join
@@ -1696,18 +1725,56 @@ module lq_tb_tests;
                      hanover_lq_tb.axi.ar_time, hanover_lq_tb.axi.aw_time, hanover_lq_tb.axi.w_time));
     if (read_resp != 2'b00 || write_resp != 2'b00 || data != 32'(hanover_lq_tb.num_entries))
       fail($sformatf("%s: CONFIG read %08h (%02b), write answered %02b", scenario, data, read_resp, write_resp));
+    expect_bank_reset(scenario, at);
+  endtask
 
-    // CTRL and STALE_COUNT after the restart
-    wait_until(at + STALE_AFTER + 12);
-    if (hanover_lq_tb.live_edge != at)
-      fail($sformatf("%s: queue live at edge %0d, expected %0d", scenario, hanover_lq_tb.live_edge, at));
-    read_value(ADDR_CTRL, ctrl);
-    read_value(ADDR_STALE, stale);
-    if (ctrl != 32'h3 || stale != STALE_AFTER)
-      fail($sformatf("%s: CTRL reads %08h and STALE_COUNT %0d after the restart, expected 00000003 and %0d",
-                     scenario, ctrl, stale, STALE_AFTER));
-    reference.completion_check = ctrl[0];
-    reference.snoop_check      = ctrl[1];
+  // A read and a write taken together at the third cfg_clk edge after
+  // core_rst_n falls, the last at which READY is high. The bank is handed
+  // the read, then the write, before reg_quiet rises, which is the longest
+  // wait for its reset. With held set, RREADY and BREADY stay low until
+  // well after the release.
+  task automatic core_reset_last_ready(real offset, bit held);
+    logic [31:0] data;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    longint      at;
+    realtime     last_ready;
+    string       scenario;
+
+    scenario = $sformatf("read and write at the last READY edge, core_rst_n %0.3f ns after a cfg_clk edge, responses %s",
+                         offset, held ? "held" : "prompt");
+    registers_before_reset(scenario);
+
+    // Read of CONFIG and write of an unused address
+    hanover_lq_tb.axi.responses_held = held;
+    assert_core_reset(offset);
+    fork
+      // Started after the first edge, so the master raises the VALIDs after
+      // the second and the port takes them at the third
+      begin
+        @(posedge hanover_lq_tb.cfg_clk);
+        hanover_lq_tb.axi.read_and_write(ADDR_CONFIG, 12'h300, 32'h0, data, read_resp, write_resp);
+      end
+      begin
+        repeat (3) @(posedge hanover_lq_tb.cfg_clk);
+        last_ready = $realtime;
+      end
+      end_minimum_pulse(at);
+      if (held) begin
+        #(real'(CORE_RESET_MIN_CYCLES + 10) * hanover_lq_tb.cfg_period);
+        hanover_lq_tb.clear_of_edges();
+        hanover_lq_tb.axi.release_responses();
+      end
+    join
+
+    // The master samples 20 ps before the edge
+    if (hanover_lq_tb.axi.aw_time != hanover_lq_tb.axi.ar_time || hanover_lq_tb.axi.w_time != hanover_lq_tb.axi.ar_time
+        || last_ready - hanover_lq_tb.axi.ar_time > 0.1 || last_ready < hanover_lq_tb.axi.ar_time)
+      fail($sformatf("%s: read taken at %0.3f ns, write address at %0.3f ns and data at %0.3f ns, last READY edge at %0.3f ns",
+                     scenario, hanover_lq_tb.axi.ar_time, hanover_lq_tb.axi.aw_time, hanover_lq_tb.axi.w_time, last_ready));
+    if (read_resp != 2'b00 || write_resp != 2'b00 || data != 32'(hanover_lq_tb.num_entries))
+      fail($sformatf("%s: CONFIG read %08h (%02b), write answered %02b", scenario, data, read_resp, write_resp));
+    expect_bank_reset(scenario, at);
   endtask
 
   task automatic core_reset();
@@ -1729,7 +1796,7 @@ module lq_tb_tests;
     hanover_lq_tb.probe_ignored = 1'b1;
     directed_mode();
     first = slot(KIND_LOAD, LINE_A, 1'b1);
-    repeat (18) @(posedge hanover_lq_tb.cfg_clk);
+    repeat (CORE_RESET_MIN_CYCLES + 2) @(posedge hanover_lq_tb.cfg_clk);
     @(negedge hanover_lq_tb.core_clk);
     hanover_lq_tb.core_rst_n = 1'b1;
     at                       = hanover_lq_tb.edge_count + 3;
@@ -1772,6 +1839,11 @@ module lq_tb_tests;
     // inside the pulse to well after it
     for (int step = 0; step <= 116; step++)
       core_reset_held_responses(2.0 + 0.5 * real'(step), 0.09 + phase_step * real'((3 * step) % 8));
+
+    // A read and a write taken at the last READY edge, eight assertion
+    // phases with prompt responses and eight with held ones
+    for (int step = 0; step < 16; step++)
+      core_reset_last_ready(0.011 + phase_step * real'(step % 8), step >= 8);
     clear_register(ADDR_STALE, 32'h0);
     write_ctrl(32'h3, 4'hF);
 
