@@ -252,10 +252,8 @@ Reset            Effect
                  working, and a write accepted just before may or may not take effect.
 ================ ===================================================================
 
-When each clock must run is given in Hanover-LQ interface, section 6.
-``core_rst_n`` must stay low for at least 16 ``cfg_clk`` cycles,
-``cfg_rst_n`` for at least four cycles of each clock, and two assertions of
-one reset must be at least 16 ``cfg_clk`` cycles apart.
+When each clock must run and how long each reset must stay low are given in
+Hanover-LQ interface, section 6.
 
 The resets may be released in either order. After ``core_rst_n`` rises the
 queue ignores inputs at the first two ``core_clk`` edges that see it high

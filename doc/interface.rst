@@ -456,9 +456,8 @@ first edge at which READY is high completes normally.
 
 Both clocks must run while a reset is low, and cfg_clk may stop while both
 resets are high and no AXI transfer or response is open. ``core_rst_n`` must
-stay low for at least 16 cfg_clk cycles, so that the register bank's reset,
-which waits for the AXI front end to stop accepting transfers, falls inside
-it. ``cfg_rst_n`` must stay low for at least four cycles of each clock. Two
+stay low for at least 24 cfg_clk cycles, so that the register bank's reset,
+which waits for the transfers already accepted, falls inside it. ``cfg_rst_n`` must stay low for at least four cycles of each clock. Two
 assertions of one reset must be at least 16 cfg_clk cycles apart.
 
 7 Registers

@@ -446,11 +446,16 @@ The effect of each reset alone is listed below with its reason.
 |                | contents keep working.                         |                                          |
 +----------------+------------------------------------------------+------------------------------------------+
 
-A ``core_rst_n`` sequence takes about 11 ``cfg_clk`` cycles. READY falls after
-three, the open transfer crosses both ways and is answered in about six, and
-``reg_quiet`` reaches the register bank in about two more. That fits inside
-the minimum pulse of 16 ``cfg_clk`` cycles given with the other reset timing
-in Hanover-LQ interface, section 6. After ``core_rst_n`` rises the queue takes
+A ``core_rst_n`` sequence with one open transfer takes up to 8.5 ``cfg_clk``
+cycles in RTL simulation. A transfer can still be taken at the third edge,
+it crosses both ways and is answered within four more, and ``reg_quiet``
+reaches the register bank about 1.5 cycles later. A read and a write taken
+at the same edge are handed over one after the other, which takes the
+sequence to 16.5 cycles, and the bank must be cleared before the
+synchronized reset falls, about one cycle after ``core_rst_n`` rises. Each
+of the eight crossings on that path can resolve one destination edge later
+in silicon, which adds up to six cycles, so the minimum pulse is 24
+``cfg_clk`` cycles (Hanover-LQ interface, section 6). After ``core_rst_n`` rises the queue takes
 inputs from the third ``core_clk`` edge that sees it high, because its
 synchronizer has two stages.
 

@@ -9,9 +9,9 @@ module reset_sim;
   localparam real CORE_PERIOD = 1.111;
   localparam real CFG_PERIOD  = 2.222;
 
-  // Minimum pulses: core_rst_n 16 cfg_clk cycles, cfg_rst_n four cycles of
+  // Minimum pulses: core_rst_n 24 cfg_clk cycles, cfg_rst_n four cycles of
   // each clock
-  localparam int CORE_RESET_CFG_CYCLES = 16;
+  localparam int CORE_RESET_CFG_CYCLES = 24;
   localparam int CFG_RESET_CFG_CYCLES  = 4;
 
   // Idle time after the release, more than the three core_clk edges before

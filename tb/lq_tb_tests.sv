@@ -19,8 +19,9 @@ module lq_tb_tests;
 
   // Shortest core_rst_n pulse, in cfg_clk cycles. A read and a write taken at
   // the last READY edge put the bank's reset up to 16.5 cycles after the
-  // fall, which a pulse of 15.5 still covers, and the rest is margin.
-  localparam int CORE_RESET_MIN_CYCLES = 20;
+  // fall, which a pulse of 15.5 still covers here. Each of the eight
+  // crossings on that path can resolve one edge later in silicon.
+  localparam int CORE_RESET_MIN_CYCLES = 24;
 
   localparam logic [41:0] LINE_A = 42'h0A0_0000_0A0A;
   localparam logic [41:0] LINE_B = 42'h0B0_0000_0B0B;
