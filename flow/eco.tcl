@@ -36,6 +36,7 @@ foreach corner [dict keys $corners] {
   read_spef -corner $corner $spef
 }
 source flow/eco_common.tcl
+read_eco_constraints
 
 set before [figures]
 dict set before markers [router_markers $::env(REPORT_DIR)/route_drc.rpt]

@@ -2,14 +2,18 @@
 # eco_common.tcl  Constraints and figures shared by the ECO's sessions
 # ============================================================================
 # Sourced by eco.tcl (extraction and repair) and eco_route.tcl (routing,
-# extracted timing after the ECO, and its verdict), after the parasitics.
+# extracted timing after the ECO, and its verdict).
 
 # The scan enable and test mode are left free, so that one session times
-# the functional paths and the shift paths together.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
+# the functional paths and the shift paths together. The SDC takes its port
+# delays from the mean clock arrival when it is read, so each session reads
+# it after its parasitics, as sign-off does.
+proc read_eco_constraints {} {
+  set ::clock_tree_built 1
+  uplevel #0 {read_sdc $::env(SDC_FILE)}
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+}
 
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]

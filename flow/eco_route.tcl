@@ -107,6 +107,7 @@ write_spef $::env(REPORT_DIR)/eco_after.spef
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $::env(REPORT_DIR)/eco_after.spef
 }
+read_eco_constraints
 set after [figures]
 dict set after markers $markers
 puts "eco: after $after"
