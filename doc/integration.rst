@@ -395,3 +395,6 @@ The limits below hold for the views of release 1.0 (runs 12 and 14).
 - The SPEF of every corner holds the same wires, extracted with the kit's
   one set of rules.
 - DRC was run on 52 of the die's 260 windows.
+- The idle power ratio of the release (6.16%) was measured at TT. The
+  specification's 15% holds at SS, where the project's check now judges
+  it.

@@ -35,6 +35,7 @@ Run     Netlist                          Stage     WNS (ps)    TNS (ps)       Ho
 19      69,835 cells, frozen RTL         sign-off  +10.8       0              +5.3   0        0     10,677       ``signoff_05_regional_clock.rst``
 20      69,835 cells, frozen RTL         sign-off  +10.4       0              +4.2   0        0     10,714       ``signoff_06_full_route_balance.rst``
 21      69,835 cells, frozen RTL         sign-off  +10.4       0              +4.2   0        0     10,714       ``signoff_06_full_route_balance.rst``
+22      70,404 cells, reset mend         sign-off  +9.3        0              +5.0   0        0     11,318       ``signoff_07_register_reset.rst``
 ======= ================================ ========= =========== ============== ====== ======== ===== ============ ==================================
 
 Runs 1 to 4 are at 96 entries, runs 5 to 7 at 64. Run 6 is the RTL of
@@ -66,6 +67,10 @@ its commit (section 4 of its record). Run 21 is commit 536c6b8 (run 20's
 views and figures committed, no flow change) from a clean clone in one
 uninterrupted make command at 14 threads: it repeated run 20 and ended in
 SIGNOFF PASS with every own check passing (section 7 of the same record).
+Run 22 is commit e080314 (the register-bank reset mend) from a clean
+clone at 14 threads, stopped by its ECO verdict and resumed from the ECO
+stage at commit c77b110; its sign-off failed on slew, clock pin slew and
+rebuilt, and its own clock figures missed three budgets.
 For runs 7 and 8 the WNS, TNS and hold are sign-off's (extracted, SS and
 FF), the overflow is global routing's, DRC counts the router's markers and
 the deck's judged markers, and the area is the standard-cell area at
@@ -79,7 +84,9 @@ of the LQ-id decode that run 7's gate-level simulation called for. The
 outline is frozen with it: a core of 195.21 x 121.77 um and a die of
 199.53 x 126.09 um, on which the frozen RTL's synthesis (69,835 cells) starts
 at 45.7% with scan flops and taps. Later RTL changes need a reason from a report, a review
-or a failing test.
+or a failing test. Commit e080314 is the one change since, for the failing
+``+test=core_reset`` case of a read and a write taken at one edge with
+their responses held through ``core_rst_n``; it keeps the outline.
 
 3 Hold buffers by stage
 =======================
@@ -101,6 +108,7 @@ Run Clock tree Global routing ECO         Final Delay cells Note
 19  4,638      5,550          10          5,560 391         regional clock groups
 20  4,548      6,041          13          6,054 367         full global routes in the balance
 21  4,548      6,041          13          6,054 367         run 20 repeated, SIGNOFF PASS
+22  5,738      9,015          133         9,148 462         remapped netlist, clock groups 59 ps apart
 === ========== ============== =========== ===== =========== ========================================
 
 The clock tree stages of runs 7 and 8 logged 56 and 2,792 inserted hold
