@@ -111,6 +111,23 @@ At commit c77b110, whose committed views are run 20's:
            fail slew/func/TT: 88.487 ps (at most 60), u_entry_array.entry_line[2410]_reg/CLK; 1 of 8275 pins over
    SIGNOFF FAIL hanover_lq (not signed off): 26 passed; failed: clocks, electrical, rebuilt; ...
 
+With run 22's misses listed in ``signoff/pending`` (commit 8f373bf), the
+sign-off command on run 22's build from a fresh clone gave:
+
+.. code-block:: text
+
+   OPEN  rebuilt      1 of 4 items passed, 1 s
+   OPEN  electrical   7 of 13 items passed, 214 s
+   OPEN  clocks       14 of 16 items passed, 768 s
+   FAIL  record       22 of 26 items passed, 0 s
+           fail cell_area_um2: 11318, recorded as 10714 (within 214)
+           fail excepted_endpoints: 1150, recorded as 1148 (within 0.02)
+           fail power_mw: 82.088, recorded as 76.755 (within 1.54)
+           fail wire_length_um: 9.8398e+05, recorded as 7.7474e+05 (within 1.55e+04)
+   SIGNOFF FAIL hanover_lq (not signed off): 26 passed; failed: record; open: clocks, electrical, rebuilt; ...
+
+The record row was then added to the pending list as well.
+
 Five of the seven slew pins are the loads of ``net22417``, which a
 placement repair buffer (BUFx3 at x = 54 um) drives to eight sinks up to
 118 um away; the other two are the trunk's branch buffers. Neither the
