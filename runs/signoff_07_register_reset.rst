@@ -197,7 +197,11 @@ netlist other than the one it was tuned on:
   adjustment, one session) gave the trunk 34 guide boxes on M2 and 24 on
   M3 against 8 on M1, where a branch net has as many on M2 and M3 as on
   M1 (its pin stacks), so the global router itself does not hold the
-  trunk to the clock layers. Why was not traced.
+  trunk to the clock layers. The longest of those guides is the trunk's
+  vertical run on M3 from the root buffer at the top edge (x = 100 um)
+  down to the northern branch row (y = 89.5 to 123.1 um); the others are
+  short M2 pieces along that row. Why the router left M5 and M7 there was
+  not traced.
 - The balance's target is fixed at round 1 and it only adds delay, so a
   round that slows every group leaves them spread.
 - The stages after placement must leave no slew violation, or the ECO must
