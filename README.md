@@ -19,8 +19,9 @@ BREADY. Run 22 laid it out on the frozen outline: a clean clone of e080314
 built by `make THREADS=14 SIGNOFF_FLAGS=--record signoff` up to the ECO
 stage, whose routing session failed on a hold figure that it had measured
 against the wrong clock reference, and then resumed at commit c77b110,
-which fixes that measurement and changes no other flow input, from the ECO
-stage on. Setup (+9.3 ps at SS) and hold (+5.0 ps at FF)
+which fixes that measurement, from the ECO stage on. The other commits
+between the two change the testbench, the own power and reset checks and
+documents, and no stage before the ECO. Setup (+9.3 ps at SS) and hold (+5.0 ps at FF)
 are met, but sign-off failed on slew (seven pins over 320 ps at SS, two of
 them on the clock trunk, and one register clock pin at 88.5 ps against
 60 ps at TT), and the project's clock script found the west port
@@ -149,7 +150,7 @@ from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what is missing, then runs `make ci` (7 minutes from a clean clone at commit c77b110 with an empty HOME, 6 passed, 0 failed) |
+| `bash .ci/run` | the test command: installs what is missing, then runs `make ci` (7 minutes from a clean clone at commit a6b7a47 with an empty HOME, 6 passed, 0 failed; later commits change only documents) |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks, the model tests, the flow through placement, the early sign-off check and the floorplan check |
 | `make synth` | synthesis (`NUM_ENTRIES=N` for another size) |
 | `make place` | floorplan, scan-flop swap, power grid and placement |
