@@ -200,8 +200,11 @@ netlist other than the one it was tuned on:
   trunk to the clock layers. The longest of those guides is the trunk's
   vertical run on M3 from the root buffer at the top edge (x = 100 um)
   down to the northern branch row (y = 89.5 to 123.1 um); the others are
-  short M2 pieces along that row. Why the router left M5 and M7 there was
-  not traced.
+  short M2 pieces along that row. In the same route 282 of the 2,016
+  clock nets have more than four M2 and M3 guides beyond their pin stacks,
+  among them non-leaf nets (``clk_branch_4``, a partition clock's first
+  level), so the clock layer range of ``flow/setup.tcl`` does not hold the
+  clock nets in this global router. Why was not traced.
 - The balance's target is fixed at round 1 and it only adds delay, so a
   round that slows every group leaves them spread.
 - The stages after placement must leave no slew violation, or the ECO must
