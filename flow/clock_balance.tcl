@@ -5,7 +5,7 @@
 # Each gate's registers form a group, as do the registers below each
 # regional buffer (clk_free_buf_N for the ungated registers, clk_region_*
 # below a sparse gate), and each SRAM clock pin one of its own. Groups
-# earlier than the latest group's mean at SS get BUFx2 delay cells in front
+# earlier than the latest unpadded group's mean at SS get BUFx2 delay cells in front
 # of their gate or regional buffer, a few at a time, until every mean lies within about 10 ps of the target. An SRAM
 # clock aims 10 ps ahead of the target, and no later than 5 ps after the
 # earliest register that launches into its port, because a macro clocked
@@ -74,11 +74,25 @@ proc balance_clock_groups {parasitics stage sram_pins} {
     dict set is_sram [get_full_name $pin] 1
   }
   set group_pins  {}
+  set group_clock {}
   set clock_pin_of {}
   foreach pin [all_registers -clock_pins] {
-    if {[get_name [get_property $pin clocks]] ne "core_clk"
+    set clock [get_name [get_property $pin clocks]]
+    if {$clock ni {core_clk cfg_clk}
         || [dict exists $is_sram [get_full_name $pin]]
         || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    # cfg_clk has no gates: each leaf buffer's registers form a group, and
+    # its delay cells go in front of that buffer. In run 22 the register
+    # bank's reset synchronizer, placed 35 um apart at the core's western
+    # edge, came 40 ps after the mean of the other cfg_clk registers at
+    # the tree, and its port registers 46.4 ps (SS) at sign-off.
+    if {$clock eq "cfg_clk"} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set head [get_full_name [get_cells -of_objects $driver]]/A
+      dict lappend group_pins $head $pin
+      dict set group_clock $head cfg_clk
       continue
     }
     set head [clock_balance::group_head $pin]
@@ -119,19 +133,28 @@ proc balance_clock_groups {parasitics stage sram_pins} {
   }
 
   set step        25.0
+  set padded      {}
   set cells       0
   set added_cells {}
   set lines       {}
   for {set round 1} {$round <= 12} {incr round} {
     set latency [clock_balance::measure $parasitics $group_pins]
+    # The target is the latest register group that has no delay cell. It
+    # is taken again each round and only ever rises: in run 22 the full
+    # route of round 3 made every group about 50 ps later, the target stayed
+    # at round 1's 472.7 ps, and the groups ended 473.3 to 532.2 ps with
+    # nothing below the target left to pad. A padded group can overshoot
+    # by half a delay cell, so it never sets the target.
     if {$round == 1} {
-      set target -1e9
-      dict for {head value} $latency {
-        if {![dict exists $sram_heads $head]} {
-          set target [expr {max($target, $value)}]
-        }
+      set targets {core_clk -1e9 cfg_clk -1e9}
+    }
+    dict for {head value} $latency {
+      set clock [expr {[dict exists $group_clock $head] ? "cfg_clk" : "core_clk"}]
+      if {![dict exists $sram_heads $head] && ![dict exists $padded $head]} {
+        dict set targets $clock [expr {max([dict get $targets $clock], $value)}]
       }
     }
+    set target [dict get $targets core_clk]
 
     # Step of one delay cell, the median of the previous round's gains
     set steps {}
@@ -158,7 +181,8 @@ proc balance_clock_groups {parasitics stage sram_pins} {
         set deficit [expr {$goal - $value}]
         set count   [expr {int($deficit / $step)}]
       } else {
-        set deficit [expr {$target - $value}]
+        set clock   [expr {[dict exists $group_clock $head] ? "cfg_clk" : "core_clk"}]
+        set deficit [expr {[dict get $targets $clock] - $value}]
         set count   [expr {int($deficit / $step + 0.5)}]
       }
       if {$deficit > $tolerance && $count > 0} {
@@ -197,9 +221,18 @@ proc balance_clock_groups {parasitics stage sram_pins} {
         dict set shared $gate $heads
       }
     }
-    set values [dict values $latency]
-    lappend lines [format "round %2d  target %6.1f  groups %6.1f to %6.1f  SRAM lateness %5.1f  delay cells added %3d" \
+    set values {}
+    set cfg_values {}
+    dict for {head value} $latency {
+      if {[dict exists $group_clock $head]} {
+        lappend cfg_values $value
+      } else {
+        lappend values $value
+      }
+    }
+    lappend lines [format "round %2d  target %6.1f  groups %6.1f to %6.1f  SRAM lateness %5.1f  cfg_clk target %6.1f groups %6.1f to %6.1f  step %5.1f  delay cells added %3d" \
                      $round $target [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $sram_late \
+                     [dict get $targets cfg_clk] [tcl::mathfunc::min {*}$cfg_values] [tcl::mathfunc::max {*}$cfg_values] $step \
                      [tcl::mathop::+ 0 {*}[dict values $inserts]]]
     puts "$stage: [lindex $lines end]"
     if {[dict size $inserts] == 0} {
@@ -221,9 +254,11 @@ proc balance_clock_groups {parasitics stage sram_pins} {
       if {[dict exists $shared $head]} {
         foreach region [dict get $shared $head] {
           dict incr added_cells $region $count
+          dict set padded $region 1
         }
       } else {
         dict incr added_cells $head $count
+        dict set padded $head 1
       }
     }
 

@@ -374,6 +374,17 @@ proc leaf_below {net at_x at_y} {
   return $best
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+set lower_reach    30
+set lowered_buffers 0
 set lowered {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -397,11 +408,28 @@ foreach net [$block getNets] {
   foreach iterm $registers {
     lassign [[$iterm getInst] getLocation] x y
     set leaf [leaf_below $net $x $y]
-    if {$leaf ne ""} {
-      $iterm disconnect
-      $iterm connect $leaf
-      lappend lowered [format "%-60s %s -> %s" [[$iterm getInst] getName] [$net getName] [$leaf getName]]
+    if {$leaf eq ""} {
+      continue
     }
+    # The nearest leaf can lie far away: in run 22 one register went to a
+    # leaf buffer 125 um off, and its clock pin reached 88.5 ps of slew at
+    # TT after routing. Such a register gets a leaf buffer of its own, a
+    # copy of that leaf's driver beside it, fed from the same net.
+    set driver [net_driver $leaf]
+    lassign [$driver getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > $lower_reach * $micron} {
+      set index [incr lowered_buffers]
+      set buffer [odb::dbInst_create $block [$driver getMaster] clklow_buf_$index]
+      set leaf   [odb::dbNet_create $block clklow_net_$index]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    $iterm disconnect
+    $iterm connect $leaf
+    lappend lowered [format "%-60s %s -> %s" [[$iterm getInst] getName] [$net getName] [$leaf getName]]
   }
 }
 puts "cts: [llength $lowered] registers moved down from upper tree levels"
@@ -507,13 +535,28 @@ $root_net setSigType CLOCK
 $clock_root setLocation $pin_x [expr {[$core yMax] - round(0.27 * $micron)}]
 $clock_root setPlacementStatus PLACED
 
+# The root drives the branches through one buffer at the core's centre.
+# In run 22 the root drove the six branches itself over 367 um of wire,
+# and the two far western branches (156 um of wire from the root, part of
+# it on M2 and M3 where the global router's overflow passes put it) saw
+# 331 and 343 ps of slew at SS against the library's 320 ps. From the
+# centre the farthest branch is 94 um away.
+set clock_mid [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clk_trunk_mid]
+set mid_net   [odb::dbNet_create $block clk_trunk_mid]
+$mid_net setSigType CLOCK
+[$clock_mid findITerm A] connect $root_net
+[$clock_mid findITerm Y] connect $mid_net
+$clock_mid setLocation [expr {round(([$core xMin] + [$core xMax]) / 2.0)}] \
+  [expr {round(([$core yMin] + [$core yMax]) / 2.0)}]
+$clock_mid setPlacementStatus PLACED
+
 set branches {}
 foreach {fx fy} $branch_points {
   set index [llength $branches]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clk_branch_buf_$index]
   set net    [odb::dbNet_create $block clk_branch_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm A] connect $mid_net
   [$buffer findITerm Y] connect $net
   set x [expr {round([$core xMin] + $fx * ([$core xMax] - [$core xMin]))}]
   set y [expr {round([$core yMin] + $fy * ([$core yMax] - [$core yMin]))}]

@@ -162,11 +162,69 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
                     -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
   lappend hold_pins [get_full_name [$path_end pin]]
 }
+
+# ----------------------------------------------------------------------------
+# Slew by buffers at the driver
+# ----------------------------------------------------------------------------
+# Placement and the tree stage repair slew on estimated wires, and nothing
+# after them looks at it. In run 22 a BUFx3 that placement had inserted
+# drove eight loads up to 118 um away and reached 363 to 383 ps at SS after
+# routing, against the library's 320 ps; its nearest load was only 20 ps
+# better than its farthest, so the driver, not the wire, was short. Every
+# signal net with a load over slew_limit on the extracted wires gets a
+# BUFx8 beside its driver, which takes the loads over the limit. Clock
+# nets are left to the tree stage; a clock pin over the limit is listed.
+set slew_limit 300.0
+set slew_cell  BUFx8_ASAP7_75t_R
+set slew_fix   {}
+set slew_clock {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {[get_property $pin slew_max] > $slew_limit} {
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend slew_clock [get_full_name $pin]
+      } else {
+        dict lappend slew_fix [$net getName] [get_full_name $pin]
+      }
+    }
+  }
+}
+puts "eco: [dict size $slew_fix] signal nets with loads over $slew_limit ps of slew\
+      ([llength [concat {*}[dict values $slew_fix]]] pins), clock pins over it: [llength $slew_clock] $slew_clock"
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 set rerouted {}
-if {[llength $hold_pins]} {
+set slew_buffers {}
+if {[llength $hold_pins] || [dict size $slew_fix]} {
   set reach [expr {5 * $micron}]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set windows {}
+  dict for {name pins} $slew_fix {
+    set driver [net_driver_iterm [$block findNet $name]]
+    if {$driver eq ""} {
+      error "eco: slew on net $name, which no cell drives"
+    }
+    set box [[$driver getInst] getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row_height}] \
+                          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row_height}]]
+  }
   foreach name $hold_pins {
     set pin [get_pins -quiet $name]
     set iterm [expr {[llength $pin] ? [sta::sta_to_db_pin $pin] : "NULL"}]
@@ -199,6 +257,14 @@ if {[llength $hold_pins]} {
     }
   }
   global_route -start_incremental
+  dict for {name pins} $slew_fix {
+    set driver [net_driver_iterm [$block findNet $name]]
+    set box [[$driver getInst] getBBox]
+    set location [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+    dict set rerouted $name 1
+    insert_buffer -buffer_cell $slew_cell -load_pins [get_pins $pins] -location $location \
+      -buffer_name eco_slew -net_name eco_slew_net
+  }
   foreach name $hold_pins {
     set pin [get_pins -quiet $name]
 
@@ -244,6 +310,8 @@ if {[llength $hold_pins]} {
   foreach inst [$block getInsts] {
     if {[string match eco_hold* [$inst getName]]} {
       lappend buffers $inst
+    } elseif {[string match eco_slew* [$inst getName]]} {
+      lappend slew_buffers $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -276,6 +344,6 @@ if {[llength $hold_pins]} {
 write_db $::env(OUT_DB)
 set channel [open $eco_state_file w]
 puts $channel [list set eco_state [dict create before $before swaps $swaps rejected $rejected \
-                                     buffers [llength $buffers]]]
+                                     buffers [llength $buffers] slew_buffers [llength $slew_buffers]]]
 close $channel
-puts "eco: [llength $buffers] hold buffers and $swaps swaps, written to [file tail $::env(OUT_DB)]"
+puts "eco: [llength $buffers] hold buffers, [llength $slew_buffers] slew buffers and $swaps swaps, written to [file tail $::env(OUT_DB)]"

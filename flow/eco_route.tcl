@@ -20,7 +20,7 @@ if {![file exists $eco_state_file]} {
   error "eco: no state of the repair session ($eco_state_file)"
 }
 source $eco_state_file
-foreach key {before swaps rejected buffers} {
+foreach key {before swaps rejected buffers slew_buffers} {
   set $key [dict get $eco_state $key]
 }
 
@@ -30,7 +30,7 @@ foreach key {before swaps rejected buffers} {
 # Swaps alone leave every wire and pin as the router left them, so the
 # routing stage's own report stands. Any new cell sends its nets through
 # the router, whose report then replaces it.
-if {$buffers > 0} {
+if {$buffers + $slew_buffers > 0} {
   set pins {}
   if {[file exists $::env(ECO_PIN_FILE)]} {
     set channel [open $::env(ECO_PIN_FILE)]
@@ -132,6 +132,7 @@ puts $channel ""
 puts $channel [format "%-28s %12d" "Vt swaps to SL" $swaps]
 puts $channel [format "%-28s %12d" "Swaps tried and undone" $rejected]
 puts $channel [format "%-28s %12d" "Hold buffers" $buffers]
+puts $channel [format "%-28s %12d" "Slew buffers" $slew_buffers]
 puts $channel [format "%-28s %12s" "SL share of logic cells" [format %.2f%% [expr {100.0 * $sl_cells / $logic_cells}]]]
 close $channel
 
