@@ -533,14 +533,35 @@ registers on the north edge lay 37.2 ps after the mean over all
 registers, over the 30 ps port budget, and the squash tag registers
 31.6 ps. The
 trunk above them is drawn by the flow. A root ``BUFx12`` under the ``core_clk``
-pin drives six ``BUFx12`` branch buffers at a quarter and three quarters of the
+pin drives one ``BUFx12`` at the centre of the core, which drives six
+``BUFx12`` branch buffers at a quarter and three quarters of the
 core height and at a sixth, a half and five sixths of its width, and every gate
-except the sparse ones hangs on the nearest branch. The tree builder's own trunk reached the gates
+except the sparse ones hangs on the nearest branch. Up to run 22 the root
+drove the branches itself over 367 um of wire, 156 um of it to the
+farthest branch, and the two western branch buffers saw 331 and 343 ps of
+slew at SS against the library's 320 ps; from the centre the farthest
+branch is 94 um away. The root net crosses the row of SRAMs in the 2 um
+gap between two of them. The clock nets are given M4 to M7, but a global
+route of run 22's tree database with the flow's layer adjustment put 63 um
+of the root net on M2 and M3 after five passes against overflow, and none
+when stopped before those passes (with 1,042 gcells then over capacity):
+the router's overflow passes do not hold the clock layers. The tree builder's own trunk reached the gates
 between 204 and 367 ps at SS through a root buffer at the centre of the core
 (run 8), and left the means of the gated branches 84 ps apart. Each gate's
 registers, and the registers of each regional buffer, then form a group,
 and ``BUFx2`` delay cells are put in front of every gate or regional buffer
-whose group is earlier than the latest group's mean at SS. They are
+whose group is earlier than the target at SS, the latest mean among the
+groups that have no delay cell yet. The target is taken again in each
+round and only rises, since a padded group can overshoot by half a cell:
+in run 22 the target stayed at the first round's value, a full route then
+made every group about 50 ps later, and the groups ended 473 to 532 ps
+around a target of 473 ps with nothing left below it to pad. The
+``cfg_clk`` tree has no gates; the registers of each of its leaf buffers
+form a group with a target of its own, and its delay cells go in front of
+the leaf buffer. In run 22 the register bank's reset synchronizer, placed
+35 um apart at the western edge, came 40 ps after the mean of the other
+``cfg_clk`` registers at the tree stage; on the same placement the balance
+took that offset to 10.1 ps at SS. They are
 added a few at a time and legalized before the groups are timed again, until
 each mean lies within about 10 ps of the target. Each SRAM clock pin aims
 10 ps ahead of the target, and no later than 5 ps after the earliest register
@@ -569,7 +590,10 @@ delay, the groups ended from 395.8 to 437.8 ps around a target of
 Each SRAM gate drives its macro's clock pin through a ``BUFx8`` beside it. Once
 the tree is built, a register that the tree builder left on a net of an upper
 level is moved to the nearest leaf buffer below that net, because it would be
-clocked early and see a slow edge. The registers of a net whose clock edge is
+clocked early and see a slow edge. Where that leaf buffer is more than 30 um
+away, the register gets a leaf buffer of its own beside it, a copy of the
+leaf's driver fed from the same net: in run 22 one register went to a leaf
+125 um off, and its clock pin reached 88.5 ps of slew at TT after routing. The registers of a net whose clock edge is
 estimated over 25 ps at SS are split into two groups or more of at most
 eight, each driven by a copy of the net's buffer fed from the same input, so
 that their insertion delay stays the same. The split is repeated up to three
@@ -861,6 +885,15 @@ Hold is repaired to 10 ps after the tree and after global routing. Routing
 took 30 scan inputs of run 12 below 5 ps at FF (the worst 0.1 ps), and the
 ECO stage puts a delay buffer in front of every endpoint under 5 ps, not only
 the failing ones.
+
+Placement and the tree stage repair slew on estimated wires only. The ECO
+stage therefore gives every signal net with a load over 300 ps of slew at
+SS on the extracted wires a ``BUFx8`` beside its driver, which takes the
+loads over that level. In run 22 a ``BUFx3`` inserted by placement drove
+eight loads up to 118 um away at 363 to 383 ps, its nearest load only 20 ps
+better than its farthest, so the driver and not the wire was short. On
+run 22's routed database the stage put eight such buffers and left the
+two slew violations of the old trunk's clock pins, which it does not touch.
 
 The ECO's buffers send their nets, and only those, through the detailed
 router again. The router can stop on a pin without an access point
