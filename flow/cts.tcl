@@ -542,7 +542,7 @@ $clock_root setPlacementStatus PLACED
 # 331 and 343 ps of slew at SS against the library's 320 ps. From the
 # centre the farthest branch is 94 um away.
 set clock_mid [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clk_trunk_mid]
-set mid_net   [odb::dbNet_create $block clk_trunk_mid]
+set mid_net   [odb::dbNet_create $block clk_trunk_mid_net]
 $mid_net setSigType CLOCK
 [$clock_mid findITerm A] connect $root_net
 [$clock_mid findITerm Y] connect $mid_net
@@ -808,4 +808,5 @@ set gate_report [open $::env(REPORT_DIR)/cts_gates.rpt w]
 puts $gate_report [join $moves \n]
 close $gate_report
 
+check_unique_names
 write_db $::env(OUT_DB)

@@ -341,6 +341,7 @@ if {[llength $hold_pins] || [dict size $slew_fix]} {
 # ----------------------------------------------------------------------------
 # Hand-over to the routing sessions
 # ----------------------------------------------------------------------------
+check_unique_names
 write_db $::env(OUT_DB)
 set channel [open $eco_state_file w]
 puts $channel [list set eco_state [dict create before $before swaps $swaps rejected $rejected \

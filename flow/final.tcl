@@ -19,6 +19,7 @@ foreach vt $vt_flavors {
 filler_placement -prefix FINAL_FILLER_ $fill_cells
 check_placement -verbose
 global_connect
+check_unique_names
 
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist

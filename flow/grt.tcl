@@ -90,4 +90,5 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {fanout capacitance slew} -digits 1               >> $report
 
+check_unique_names
 write_db $::env(OUT_DB)

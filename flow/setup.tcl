@@ -121,3 +121,26 @@ switch $flow_stage {
     set_wire_rc -clock  -layer M5
   }
 }
+
+# ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+# An instance and a net of one name make a netlist that Yosys refuses
+# ("Cannot add cell ... because a signal with the same name was already
+# created"), and the extracted SPEF then leaves that net without
+# parasitics. Run 23's centre buffer of the clock trunk and its net shared
+# a name, and every sign-off check that reads the netlist failed. The
+# stages that create cells and nets call this before writing the database.
+proc check_unique_names {} {
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+      lappend clashes [$inst getName]
+    }
+  }
+  if {[llength $clashes]} {
+    error "names: [llength $clashes] instances share their name with a net: [lrange $clashes 0 9]"
+  }
+  puts "names: no instance shares its name with a net"
+}
