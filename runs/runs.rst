@@ -36,6 +36,7 @@ Run     Netlist                          Stage     WNS (ps)    TNS (ps)       Ho
 20      69,835 cells, frozen RTL         sign-off  +10.4       0              +4.2   0        0     10,714       ``signoff_06_full_route_balance.rst``
 21      69,835 cells, frozen RTL         sign-off  +10.4       0              +4.2   0        0     10,714       ``signoff_06_full_route_balance.rst``
 22      70,404 cells, reset mend         sign-off  +9.3        0              +5.0   0        0     11,318       ``signoff_07_register_reset.rst``
+23      70,404 cells, reset mend         sign-off  -10.5       -10            -5.8   0        0     11,157       ``signoff_08_centre_trunk.rst``
 ======= ================================ ========= =========== ============== ====== ======== ===== ============ ==================================
 
 Runs 1 to 4 are at 96 entries, runs 5 to 7 at 64. Run 6 is the RTL of
@@ -71,6 +72,13 @@ Run 22 is commit e080314 (the register-bank reset mend) from a clean
 clone at 14 threads, stopped by its ECO verdict and resumed from the ECO
 stage at commit c77b110; its sign-off failed on slew, clock pin slew and
 rebuilt, and its own clock figures missed three budgets.
+Run 23 is commit 84f01df (the trunk's centre buffer, the cfg_clk balance,
+far registers' own leaf buffers and the ECO's slew buffers) from a clean
+clone in one uninterrupted make command at 14 threads with ``--record``;
+its final netlist named one instance and one net alike, which failed every
+check that reads it, and the sparse squash gate's regions came out late
+once extracted, which failed setup and hold at one endpoint each and the
+port skew.
 For runs 7 and 8 the WNS, TNS and hold are sign-off's (extracted, SS and
 FF), the overflow is global routing's, DRC counts the router's markers and
 the deck's judged markers, and the area is the standard-cell area at
@@ -109,6 +117,7 @@ Run Clock tree Global routing ECO         Final Delay cells Note
 20  4,548      6,041          13          6,054 367         full global routes in the balance
 21  4,548      6,041          13          6,054 367         run 20 repeated, SIGNOFF PASS
 22  5,738      9,015          133         9,148 462         remapped netlist, clock groups 59 ps apart
+23  5,631      6,696          310         7,006 503         centre trunk buffer, squash regions late
 === ========== ============== =========== ===== =========== ========================================
 
 The clock tree stages of runs 7 and 8 logged 56 and 2,792 inserted hold
