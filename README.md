@@ -158,7 +158,7 @@ from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what is missing, then runs `make ci` (7 minutes from a clean clone at commit a6b7a47 with an empty HOME, 6 passed, 0 failed; later commits change only documents) |
+| `bash .ci/run` | the test command: installs what is missing, then runs `make ci` (7 minutes from a clean clone at commit 184b17b with an empty HOME, 6 passed, 0 failed) |
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks, the model tests, the flow through placement, the early sign-off check and the floorplan check |
 | `make synth` | synthesis (`NUM_ENTRIES=N` for another size) |
 | `make place` | floorplan, scan-flop swap, power grid and placement |
