@@ -524,8 +524,12 @@ centre of its registers (``clk_free_buf_N``) that hangs on the trunk like a
 gate. A gate with under 200 registers spread over more than 150 um of
 half-perimeter (the pointer gate and the squash tag gate) drives a
 ``BUFx12`` beside it, which drives one ``BUFx12`` for each region at the
-centre of that region's registers (``clk_region_*``), and the gate takes
-the trunk's root net rather than a branch, because of that added level.
+centre of that region's registers (``clk_region_*``). Up to run 23 the
+gate took the trunk's root net rather than a branch, because of that added
+level; it now hangs on its nearest branch like every other gate, because
+global-route parasitics overestimate the centre and branch nets, and a
+balance on global routes left the regions of a gate that skipped them 35
+to 100 ps late once extracted (run 23).
 Under one buffer for all ungated registers, the tree builder ran a
 level-one net 196 um to 25 leaf buffers, and the registers at its far
 ends came 41 ps after the near ones at SS (run 18): the retire response

@@ -572,16 +572,16 @@ foreach iterm [$port_net getITerms] {
   }
 }
 foreach iterm $trunk_loads {
-  # A sparse gate in the root row drives a buffer level more than the
-  # others (its regional buffers), and takes the trunk's root net instead
-  # of a branch. On run 18's placement its regions then came 291 to 302 ps
-  # at SS before the balance, among the gates' 282 to 365 ps, against 376
-  # to 409 ps on a branch.
-  if {[[$iterm getInst] getName] in $sparse_gates && [gate_kind [[$iterm getInst] getName]] eq "root"} {
-    $iterm disconnect
-    $iterm connect $root_net
-    continue
-  }
+  # Up to run 23 a sparse gate in the root row drives a buffer level more
+  # than the others (its regional buffers) and took the trunk's root net
+  # instead of a branch (run 18: its regions 291 to 302 ps at SS before the
+  # balance, among the gates' 282 to 365 ps, against 376 to 409 ps on a
+  # branch).
+  # Run 23: on the root net the sparse gates' regions skipped the centre
+  # and branch nets, whose delay global routing overestimates by about 45
+  # ps against extraction, so the balance on global routes left them 35 to
+  # 100 ps after the other groups once extracted. They now hang on the
+  # nearest branch like every other gate.
   lassign [[$iterm getInst] getLocation] x y
   set nearest ""
   foreach branch $branches {

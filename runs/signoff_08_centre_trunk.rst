@@ -198,11 +198,26 @@ miss because of the squash tag regions.
 - The squash regions: balancing on global-route estimates does not hold
   once extracted (section 2). A tree stage on run 23's placement with the
   sparse gates on their nearest branch, so that every group passes the
-  centre and a branch net, was started after this run (section 6). The
+  centre and a branch net, ran after this run (end of this section). The
   lasting answer is a balance on extracted parasitics, in the ECO stage
   before its swaps and hold buffers.
 - Views and ``runs/signoff.csv`` stay run 20's; run 23's are not
   committed, since its layout fails.
+
+After run 23 the tree stage with the sparse gates on their nearest branch
+(``flow/cts.tcl``, the commit after 319ac4a) ran on run 23's placement at
+14 threads through global and detailed routing, without ECO, final stage
+or sign-off. Its balances aimed at 448.5 ps (tree stage) and 514.5 ps
+(global routes), 24 and 43 ps above run 23's, with 445 and 176 delay
+cells. Global routing ended at setup -5.4 ps and hold -7.5 ps after
+repair (run 23: +2.9 and +9.5 ps), and detailed routing left 0 markers.
+On the extracted routed database the 41 core_clk group means lie from
+495.0 to 539.2 ps (run 23: 386.9 to 487.6 ps), the squash regions at
+495.7 to 516.3 ps inside that range, and the latest register is 53.4 ps
+after the mean over all registers (run 23: 75.1 ps); setup before any ECO
+is -69.2 ps at SS (run 23: -58.9 ps, worst of SS and FF). The insertion
+delay rose by about 105 ps. It is the flow of the next layout, which has
+not run.
 
 6 What was not checked
 ======================

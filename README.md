@@ -133,9 +133,12 @@ Open:
 - Sign-off of the current RTL. Run 23 fails on a name clash in its final
   netlist (mended in commit 1460945, not yet laid out) and on the sparse
   squash gate's regions, which the balance on global routes leaves late
-  once extracted (see the table and `signoff/pending`). The sparse gates
-  must pass the same trunk nets as the other gates, or the groups must be
-  balanced on extracted parasitics. Then one run with `--record` renews
+  once extracted (see the table and `signoff/pending`). The flow now hangs
+  the sparse gates on a branch like every other gate; tried on run 23's
+  placement through detailed routing only, it put the squash regions inside
+  the other groups' range once extracted (record of run 23, section 5), and
+  has not been through an ECO or sign-off. A balance on extracted
+  parasitics would be the lasting answer. Then one run with `--record` renews
   the views and `runs/signoff.csv`, and one uninterrupted `make
   THREADS=14 signoff` from a clean clone at the commit that holds them is
   the closing run.
