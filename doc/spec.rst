@@ -890,6 +890,21 @@ took 30 scan inputs of run 12 below 5 ps at FF (the worst 0.1 ps), and the
 ECO stage puts a delay buffer in front of every endpoint under 5 ps, not only
 the failing ones.
 
+The ECO stage first trims the clock of the port registers on the
+extracted wires. The tree and global-route stages balance on estimated
+parasitics, and the leaf nets below one gate can end up to 70 ps apart
+once extracted. A port register more than 25 ps from the mean arrival of
+its clock at SS or FF gets its leaf buffer swapped one threshold-voltage
+flavor faster (RVT, LVT, SLVT) when it is late and one slower when it is
+early. A swap keeps the outline, pins and wires, so nothing is routed
+again. A leaf with no flavor left in its direction passes the swap to the
+buffer above it, never to the trunk, and a round is kept only if the worst
+offset falls. On the routed database of run 23's placement with the
+present tree, one round swapped 21 leaf buffers (15 slower in the
+allocation gate and the squash tag region, 6 faster in the second load
+port) and took the largest offset of a port register from the mean from
+32.4 to 24.3 ps, against the 30 ps budget.
+
 Placement and the tree stage repair slew on estimated wires only. The ECO
 stage therefore gives every signal net with a load over 300 ps of slew at
 SS on the extracted wires a ``BUFx8`` beside its driver, which takes the

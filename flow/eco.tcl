@@ -41,6 +41,149 @@ read_eco_constraints
 set before [figures]
 dict set before markers [router_markers $::env(REPORT_DIR)/route_drc.rpt]
 puts "eco: before $before"
+
+# ----------------------------------------------------------------------------
+# Port register clocks by threshold-voltage swaps
+# ----------------------------------------------------------------------------
+# The tree stages balance on estimated wires, which left the leaf nets
+# below one gate up to 70 ps apart once extracted. A port register more
+# than port_window from its clock's mean at SS or FF gets its leaf buffer
+# one flavor faster when late (R, L, SL) and one slower when early, which
+# keeps every wire. A leaf with no flavor left passes the swap to the
+# buffer above it, short of the trunk. A round stays only if the worst
+# offset falls. Port sets and mean are those of scripts/measure_clocks.tcl.
+set port_window 25.0
+set clock_sinks {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} continue
+  dict set clock_sinks [get_name [get_property $pin clocks]] [get_full_name $cell] $pin
+}
+
+proc port_sinks {clock pins} {
+  global clock_sinks
+  set found {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $clock_sinks $clock $name]} {
+      dict set found $name [dict get $clock_sinks $clock $name]
+    }
+  }
+  return [dict values $found]
+}
+
+proc port_registers {clock inputs outputs} {
+  return [lsort -unique [concat [port_sinks $clock [get_fanout -from $inputs -endpoints_only -flat]] \
+                                [port_sinks $clock [get_fanin -to $outputs -startpoints_only -flat]]]]
+}
+
+set port_pins [dict create \
+  core_clk [concat [port_registers core_clk [get_ports -filter "direction == input" {alloc_* retire_* squash_*}] \
+                                            [get_ports -filter "direction == output" {alloc_* retire_* flush_* fence_*}]] \
+                   [port_registers core_clk [get_ports {ld0_* ld1_* snoop_*}] [get_ports ld_*]]] \
+  cfg_clk  [port_registers cfg_clk [get_ports -filter "direction == input" axi_*] \
+                                   [get_ports -filter "direction == output" axi_*]]]
+
+# Offset (ps) of each port register at SS and FF, late positive
+proc port_offsets {} {
+  global clock_sinks port_pins
+  set offsets {}
+  dict for {clock pins} $port_pins {
+    foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
+      set sum 0.0
+      foreach pin [dict values [dict get $clock_sinks $clock]] {
+        set sum [expr {$sum + [get_property $pin $property]}]
+      }
+      set mean [expr {$sum / [dict size [dict get $clock_sinks $clock]]}]
+      foreach pin $pins {
+        dict lappend offsets [get_full_name $pin] [expr {[get_property $pin $property] - $mean}]
+      }
+    }
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  set worst 0.0
+  dict for {name pair} $offsets {
+    foreach value $pair {
+      set worst [expr {max($worst, abs($value))}]
+    }
+  }
+  return $worst
+}
+
+proc clock_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![llength $driver]} {
+    return ""
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]
+      || [regexp {^clk_(root|trunk|branch)} [get_full_name $cell]]} {
+    return ""
+  }
+  return $cell
+}
+
+set flavors {R L SL}
+set clock_swaps {}
+set worst [worst_offset [port_offsets]]
+puts [format "eco: port registers at most %.1f ps from their clock's mean" $worst]
+for {set round 1} {$round <= 4 && $worst > $port_window} {incr round} {
+  set offsets [port_offsets]
+  set moves {}
+  set conflicts {}
+  dict for {name pair} $offsets {
+    lassign $pair late_ss late_ff
+    if {max(abs($late_ss), abs($late_ff)) <= $port_window} continue
+    if {$late_ss * $late_ff < 0 && min(abs($late_ss), abs($late_ff)) > $port_window} continue
+    set step [expr {abs($late_ss) >= abs($late_ff) ? ($late_ss > 0 ? 1 : -1) : ($late_ff > 0 ? 1 : -1)}]
+    set cell [clock_driver [get_pins $name]]
+    while {$cell ne ""} {
+      set inst   [sta::sta_to_db_inst $cell]
+      set cell_name [get_full_name $cell]
+      regexp {^(.+_ASAP7_75t_)(L|R|SL)$} [[$inst getMaster] getName] -> base flavor
+      set next [expr {[lsearch $flavors $flavor] + $step}]
+      set done [expr {[dict exists $clock_swaps $cell_name] && [dict get $clock_swaps $cell_name] != $step}]
+      if {!$done && $next >= 0 && $next < [llength $flavors]} {
+        if {[dict exists $moves $cell_name] && [lindex [dict get $moves $cell_name] 3] != $step} {
+          dict set conflicts $cell_name 1
+        }
+        dict set moves $cell_name [list $inst $base [lindex $flavors $next] $step]
+        break
+      }
+      set cell [clock_driver [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  foreach cell_name [dict keys $conflicts] {
+    dict unset moves $cell_name
+  }
+  if {![dict size $moves]} {
+    break
+  }
+  set undo {}
+  dict for {cell_name move} $moves {
+    lassign $move inst base flavor step
+    lappend undo $inst [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster $base$flavor]
+  }
+  set new_worst [worst_offset [port_offsets]]
+  puts [format "eco: clock round %d, %d buffers swapped, worst port offset %.1f -> %.1f ps" \
+          $round [dict size $moves] $worst $new_worst]
+  if {$new_worst >= $worst} {
+    foreach {inst master} $undo {
+      $inst swapMaster $master
+    }
+    break
+  }
+  dict for {cell_name move} $moves {
+    dict set clock_swaps $cell_name [lindex $move 3]
+  }
+  set worst $new_worst
+}
+puts "eco: [dict size $clock_swaps] clock buffers swapped"
 set hold_floor [expr {[sta::worst_slack_cmd min] * 1e12}]
 
 # ----------------------------------------------------------------------------
@@ -345,6 +488,7 @@ check_unique_names
 write_db $::env(OUT_DB)
 set channel [open $eco_state_file w]
 puts $channel [list set eco_state [dict create before $before swaps $swaps rejected $rejected \
-                                     buffers [llength $buffers] slew_buffers [llength $slew_buffers]]]
+                                     buffers [llength $buffers] slew_buffers [llength $slew_buffers] \
+                                     clock_swaps [dict size $clock_swaps]]]
 close $channel
 puts "eco: [llength $buffers] hold buffers, [llength $slew_buffers] slew buffers and $swaps swaps, written to [file tail $::env(OUT_DB)]"

@@ -20,7 +20,7 @@ if {![file exists $eco_state_file]} {
   error "eco: no state of the repair session ($eco_state_file)"
 }
 source $eco_state_file
-foreach key {before swaps rejected buffers slew_buffers} {
+foreach key {before swaps rejected buffers slew_buffers clock_swaps} {
   set $key [dict get $eco_state $key]
 }
 
@@ -131,6 +131,7 @@ foreach {key label} {setup_wns  "Setup WNS (ps)"
 puts $channel ""
 puts $channel [format "%-28s %12d" "Vt swaps to SL" $swaps]
 puts $channel [format "%-28s %12d" "Swaps tried and undone" $rejected]
+puts $channel [format "%-28s %12d" "Clock buffers swapped" $clock_swaps]
 puts $channel [format "%-28s %12d" "Hold buffers" $buffers]
 puts $channel [format "%-28s %12d" "Slew buffers" $slew_buffers]
 puts $channel [format "%-28s %12s" "SL share of logic cells" [format %.2f%% [expr {100.0 * $sl_cells / $logic_cells}]]]
