@@ -10,16 +10,16 @@ hanover_lq,bench_snoop_per_kcycle,1000
 hanover_lq,bench_virus_end_ns,4600.1
 hanover_lq,bench_virus_min_occupancy,52
 hanover_lq,bench_virus_start_ns,156.1
-hanover_lq,cell_area_um2,10713.9
+hanover_lq,cell_area_um2,11211.1
 hanover_lq,core_area_um2,23770.7
 hanover_lq,die_area_um2,25158.7
-hanover_lq,excepted_endpoints,1148
+hanover_lq,excepted_endpoints,1150
 hanover_lq,exceptions,22
-hanover_lq,hold_slack_ns,0.00419
+hanover_lq,hold_slack_ns,0.004911
 hanover_lq,max_delays_ns,3.333
 hanover_lq,period_ns,1.111
-hanover_lq,power_mw,76.7546
-hanover_lq,setup_slack_ns,0.010446
-hanover_lq,synth_cells,69823
+hanover_lq,power_mw,81.7132
+hanover_lq,setup_slack_ns,0.008088
+hanover_lq,synth_cells,70392
 hanover_lq,timed_endpoints,35748
-hanover_lq,wire_length_um,774742
+hanover_lq,wire_length_um,977219

@@ -2,11 +2,12 @@
 
 The LEF abstract and the three Liberty timing models of `hanover_lq` in this
 folder are generated files. `flow/views.tcl` wrote them, by `make views`, from
-the final database of run 20 at commit bf4cc86 (`runs/signoff_06_full_route_balance.rst`).
-The LEF is equal to the byte to release 1.0's (run 14), and the
-Liberty models differ from release 1.0's by the regional clock tree, the
-global-route balance and the ECO. Release 1.0's models are those at commit 0d8d089. They
-are not edited by hand. The sign-off configuration lists them under
+the final database of run 24 at commit 8a67fb6 (run record "Run 24: port
+register clocks trimmed in the ECO"), the register-bank reset mend of commit
+e080314 laid out on the frozen outline. The LEF is equal to the byte to
+release 1.0's (run 14). The Liberty models differ from release 1.0's by the
+mended RTL, the clock tree and the ECO. Release 1.0's models are those at
+commit 0d8d089. They are not edited by hand. The sign-off configuration lists them under
 `[[rebuilt]]`, so that every sign-off run holds them to the views that it has
 just built, and a change to the layout or timing must renew them here.
 
