@@ -37,6 +37,7 @@ Run     Netlist                          Stage     WNS (ps)    TNS (ps)       Ho
 21      69,835 cells, frozen RTL         sign-off  +10.4       0              +4.2   0        0     10,714       ``signoff_06_full_route_balance.rst``
 22      70,404 cells, reset mend         sign-off  +9.3        0              +5.0   0        0     11,318       ``signoff_07_register_reset.rst``
 23      70,404 cells, reset mend         sign-off  -10.5       -10            -5.8   0        0     11,157       ``signoff_08_centre_trunk.rst``
+24      70,404 cells, reset mend         sign-off  +8.1        0              +4.9   0        0     11,211       ``signoff_09_port_clock_trim.rst``
 ======= ================================ ========= =========== ============== ====== ======== ===== ============ ==================================
 
 Runs 1 to 4 are at 96 entries, runs 5 to 7 at 64. Run 6 is the RTL of
@@ -79,6 +80,12 @@ its final netlist named one instance and one net alike, which failed every
 check that reads it, and the sparse squash gate's regions came out late
 once extracted, which failed setup and hold at one endpoint each and the
 port skew.
+Run 24 is the tree of commit 8bdb27f (sparse gates on their nearest
+branch) built at 14 threads up to routing from stage inputs equal to
+those of commit 8a67fb6, and resumed at the ECO stage at 8a67fb6 (the
+port registers' clock trimmed by threshold-voltage swaps); its sign-off
+failed only on the committed run-20 models and on pending rows with
+nothing left under them, and every own check passed.
 For runs 7 and 8 the WNS, TNS and hold are sign-off's (extracted, SS and
 FF), the overflow is global routing's, DRC counts the router's markers and
 the deck's judged markers, and the area is the standard-cell area at
@@ -118,6 +125,7 @@ Run Clock tree Global routing ECO         Final Delay cells Note
 21  4,548      6,041          13          6,054 367         run 20 repeated, SIGNOFF PASS
 22  5,738      9,015          133         9,148 462         remapped netlist, clock groups 59 ps apart
 23  5,631      6,696          310         7,006 503         centre trunk buffer, squash regions late
+24  5,875      7,301          415         7,716 621         sparse gates on a branch, ECO clock trim
 === ========== ============== =========== ===== =========== ========================================
 
 The clock tree stages of runs 7 and 8 logged 56 and 2,792 inserted hold
