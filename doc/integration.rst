@@ -24,12 +24,9 @@ netlist to the four committed views, so the figures measured on run 12's
 database (the record "Runs 9 to 13: drawn clock trunk, balanced branches
 and ECO") are the release's. A figure that run 12 did not renew is marked
 as run 8's. The figures are kept in tables so that a later run can replace
-them. The views committed after the release came first from run 18 (record
-"Runs 14 to 18: release 1.0 and the SRAM clock aim", section 5), then
-from run 19 (record "Run 19: clock regions for the sparse register
-groups") and now from run 20 (record "Run 20: full global routes in the
-balance, shared delay cells"), whose flows are not released; this note
-does not describe them.
+them. The views committed now are those of run 24 (record "Run 24: port
+register clocks trimmed in the ECO"), the layout of the register-bank
+reset mend, which is not released; this note does not describe them.
 
 The release passed sign-off (SIGNOFF PASS, also with ``--release``), and
 misses one budget of the specification that the project's own clock script
