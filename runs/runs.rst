@@ -38,6 +38,7 @@ Run     Netlist                          Stage     WNS (ps)    TNS (ps)       Ho
 22      70,404 cells, reset mend         sign-off  +9.3        0              +5.0   0        0     11,318       ``signoff_07_register_reset.rst``
 23      70,404 cells, reset mend         sign-off  -10.5       -10            -5.8   0        0     11,157       ``signoff_08_centre_trunk.rst``
 24      70,404 cells, reset mend         sign-off  +8.1        0              +4.9   0        0     11,211       ``signoff_09_port_clock_trim.rst``
+25      70,404 cells, reset mend         sign-off  +8.1        0              +4.9   0        0     11,211       ``signoff_10_closing_run.rst``
 ======= ================================ ========= =========== ============== ====== ======== ===== ============ ==================================
 
 Runs 1 to 4 are at 96 entries, runs 5 to 7 at 64. Run 6 is the RTL of
@@ -86,6 +87,10 @@ those of commit 8a67fb6, and resumed at the ECO stage at 8a67fb6 (the
 port registers' clock trimmed by threshold-voltage swaps); its sign-off
 failed only on the committed run-20 models and on pending rows with
 nothing left under them, and every own check passed.
+Run 25 is commit 498efc4 (run 24's views and figures committed, the
+pending list empty, no flow change) from a clean clone in one
+uninterrupted make command at 14 threads: it repeated run 24 and ended in
+SIGNOFF PASS with 30 checks and every own check passing.
 For runs 7 and 8 the WNS, TNS and hold are sign-off's (extracted, SS and
 FF), the overflow is global routing's, DRC counts the router's markers and
 the deck's judged markers, and the area is the standard-cell area at
@@ -126,6 +131,7 @@ Run Clock tree Global routing ECO         Final Delay cells Note
 22  5,738      9,015          133         9,148 462         remapped netlist, clock groups 59 ps apart
 23  5,631      6,696          310         7,006 503         centre trunk buffer, squash regions late
 24  5,875      7,301          415         7,716 621         sparse gates on a branch, ECO clock trim
+25  5,875      7,301          415         7,716 621         run 24 repeated, SIGNOFF PASS
 === ========== ============== =========== ===== =========== ========================================
 
 The clock tree stages of runs 7 and 8 logged 56 and 2,792 inserted hold
